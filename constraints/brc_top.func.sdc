@@ -82,8 +82,9 @@ if {[llength $scan_data_pins] > 0} {
 # flops whose SE is 0, so it changes no register and no output. The
 # partition's sign-off equivalence check proves this: it compares the
 # netlist with scan_en at 0 against RTL that never reads scan_in. The
-# partition's Liberty view cannot carry that case, and the lockup latch in
-# front of each scan_in would otherwise leave that path half a cycle. The
+# partition's Liberty view cannot carry that case. Each scan_in comes from a
+# lockup latch (brc_lockup) whose data input is scan_en AND the chain, so in
+# this mode the latch holds 0 and only its clock-to-output path remains. The
 # shift SDC times these paths.
 set_false_path -to [get_pins -of_objects [get_cells u_way*] -filter "name=~scan_in*"]
 

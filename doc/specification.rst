@@ -471,6 +471,9 @@ Scan runs with both clocks at 10 ns, `scan_en` and `test_mode` high.
 - Each partition has 8 chains on `scan_in[7:0]` and `scan_out[7:0]`.
 - The top has 8 core chains. Chain k runs through the top's own segment k and then
   chain k of every way, `u_way0` to `u_way7`, with a lockup latch at each join.
+  The 64 latches stand in the RTL behind `brc_lockup` (an ASAP7 DLLx1, open while
+  `clk` is low, behind an AND2 with `scan_en`). In function they hold 0, so the
+  partitions' scan inputs never toggle.
 - One more chain (`scan_in[8]`) covers the `pclk` domain.
 - Synchroniser and reset-synchroniser flops stay out of the chains.
 

@@ -141,6 +141,7 @@ module brc_top
 
   // SCAN
   logic [SCAN_CHAINS-1:0]    chain [NUM_WAYS+1];
+  logic [SCAN_CHAINS-1:0]    way_scan_in [NUM_WAYS];
   logic                      unused_scan_in;
 
   // RESET SYNCHRONISERS
@@ -245,7 +246,7 @@ module brc_top
     .rsp_uncorrectable (rsp_uncorrectable[0]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (chain[0]),
+    .scan_in           (way_scan_in[0]),
     .scan_out          (chain[1])
   );
 
@@ -272,7 +273,7 @@ module brc_top
     .rsp_uncorrectable (rsp_uncorrectable[1]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (chain[1]),
+    .scan_in           (way_scan_in[1]),
     .scan_out          (chain[2])
   );
 
@@ -299,7 +300,7 @@ module brc_top
     .rsp_uncorrectable (rsp_uncorrectable[2]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (chain[2]),
+    .scan_in           (way_scan_in[2]),
     .scan_out          (chain[3])
   );
 
@@ -326,7 +327,7 @@ module brc_top
     .rsp_uncorrectable (rsp_uncorrectable[3]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (chain[3]),
+    .scan_in           (way_scan_in[3]),
     .scan_out          (chain[4])
   );
 
@@ -353,7 +354,7 @@ module brc_top
     .rsp_uncorrectable (rsp_uncorrectable[4]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (chain[4]),
+    .scan_in           (way_scan_in[4]),
     .scan_out          (chain[5])
   );
 
@@ -380,7 +381,7 @@ module brc_top
     .rsp_uncorrectable (rsp_uncorrectable[5]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (chain[5]),
+    .scan_in           (way_scan_in[5]),
     .scan_out          (chain[6])
   );
 
@@ -407,7 +408,7 @@ module brc_top
     .rsp_uncorrectable (rsp_uncorrectable[6]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (chain[6]),
+    .scan_in           (way_scan_in[6]),
     .scan_out          (chain[7])
   );
 
@@ -434,7 +435,7 @@ module brc_top
     .rsp_uncorrectable (rsp_uncorrectable[7]),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
-    .scan_in           (chain[7]),
+    .scan_in           (way_scan_in[7]),
     .scan_out          (chain[8])
   );
 
@@ -601,6 +602,19 @@ module brc_top
 
   // SCAN CHAINS
   // scan_out[8] stays 0 here because the flow stitches the pclk chain, and the top's own segments, after synthesis.
+  // Every join into a partition's scan_in[k] passes a lockup latch: chain[j][k] is scan_in[k] for u_way0, where
+  // the flow puts the top's own segment k in front, and u_way(j-1)'s scan_out[k] for the others.
+  for (genvar j = 0; j < NUM_WAYS; j++) begin : g_lockup
+    for (genvar k = 0; k < SCAN_CHAINS; k++) begin : g_chain
+      brc_lockup u_lockup (
+        .clk       (clk),
+        .scan_en   (scan_en),
+        .scan_data (chain[j][k]),
+        .scan_q    (way_scan_in[j][k])
+      );
+    end
+  end
+
   assign chain[0] = scan_in[SCAN_CHAINS-1:0];
   assign scan_out = {1'b0, chain[NUM_WAYS]};
   assign unused_scan_in = scan_in[SCAN_CHAINS];

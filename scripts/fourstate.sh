@@ -41,6 +41,7 @@ done
 # Those lines say nothing about the result and are left out of the shown log.
 iverilog -g2012 -s brc_fourstate_tb -o "$out/brc_fourstate_tb.vvp" \
   "${rtl[@]}" "$repo"/tb/models/fakeram_256x128.v "$repo"/tb/models/ICGx1_ASAP7_75t_L.v \
+  "$repo"/tb/models/DLLx1_ASAP7_75t_L.v "$repo"/tb/models/AND2x2_ASAP7_75t_L.v \
   "$repo"/tb/brc_fourstate_tb.sv > "$out/compile.log" 2>&1
 compiled=$?
 if [ $compiled -ne 0 ]; then

@@ -57,14 +57,14 @@ reason = "no writable register field lies above bit 10 (CTRL bits 1:0, INJECT bi
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_way*"]
-reason = "lockup latches, open while clk is low, at each join of a scan chain into a partition"
+names = ["g_lockup*"]
+reason = "lockup latches (brc_lockup), open while clk is low, at each join of a scan chain into a partition"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and lockup latches are added after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the lockup latches stand in the RTL"
 
 # Scan ports carry data only in shift. In func half of the period is the
 # chip's side of scan_in. The chip does not read scan_out in func, so it gets

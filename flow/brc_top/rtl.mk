@@ -3,4 +3,4 @@
 TOP_RTL = rtl/brc_pkg.sv rtl/brc_hash_pkg.sv rtl/brc_way_ecc_pkg.sv \
           $(patsubst $(TOP_ROOT)/%,%,$(sort $(wildcard $(TOP_ROOT)/rtl/brc_top*.sv $(TOP_ROOT)/rtl/brc_miss*.sv))) \
           rtl/brc_apb_slave.sv rtl/brc_regfile.sv \
-          rtl/brc_reset_sync.sv rtl/brc_sync.sv rtl/brc_icg.sv rtl/brc_way.sv
+          rtl/brc_reset_sync.sv rtl/brc_sync.sv rtl/brc_icg.sv rtl/brc_lockup.sv rtl/brc_way.sv

@@ -1,7 +1,9 @@
 # Chain k (0 to 7) runs from scan_in[k] through the top's own segment k on clk
 # and then through chain k of every way, u_way0 to u_way7, to scan_out[k]. The
-# netlist already joins the ways, so the top's segment goes between scan_in[k]
-# and u_way0's scan_in[k]. Chain 8 holds the pclk registers alone.
+# RTL already joins the ways, each join through a lockup latch (brc_lockup,
+# open while clk is low, its data gated by scan_en), so the top's segment goes
+# between scan_in[k] and the data input of the lockup in front of u_way0's
+# scan_in[k]. Chain 8 holds the pclk registers alone.
 
 namespace eval ::top {}
 set block [ord::get_db_block]
@@ -108,22 +110,48 @@ for {set k 0} {$k < $core_chains} {incr k} {
 }
 lappend chains [list $core_chains pclk [::top::snake [lsort -integer -index 0 [dict get $flops pclk]]]]
 
+# LOCKUPS IN FRONT OF u_way0
+# The data pin of the lockup gate g_lockup[0].g_chain[k].u_lockup/u_gate.
+set first_lockup [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lockup\\?\[0\\?\]\.g_chain\\?\[(\d+)\\?\]\.u_lockup/u_gate$} [$inst getName] -> index]} {
+    dict set first_lockup $index [$inst findITerm B]
+  }
+}
+if {[dict size $first_lockup] != $core_chains} {
+  utl::error FLW 967 "scan_stitch: found [dict size $first_lockup] lockup gates in front of u_way0, not $core_chains"
+}
+
 # STITCH
-set first_way [$block findInst u_way0]
 foreach chain $chains {
   lassign $chain index domain order
   set source [::top::port_net $block "scan_in\[$index\]"]
 
-  # The segment's end takes over the way's scan input, whose net comes from
-  # scan_in[k] directly or through synthesis buffers, or drives scan_out.
+  # The segment's end takes over the lockup's data pin, whose net comes from
+  # scan_in[k] directly or through buffers, or drives scan_out.
   set sink_iterm NULL
   if {$domain eq "clk"} {
-    set sink_iterm [$first_way findITerm "scan_in\[$index\]"]
-    if {$sink_iterm eq "NULL" || [$sink_iterm getNet] eq "NULL" ||
+    set sink_iterm [dict get $first_lockup $index]
+    if {[$sink_iterm getNet] eq "NULL" ||
         [::top::source_port [$sink_iterm getNet]] ne "scan_in\[$index\]"} {
-      utl::error FLW 964 "scan_stitch: scan_in\[$index\] does not drive u_way0/scan_in\[$index\]"
+      utl::error FLW 964 "scan_stitch: scan_in\[$index\] does not drive the lockup in front of u_way0/scan_in\[$index\]"
     }
     set source [$sink_iterm getNet]
+  } else {
+    # The RTL leaves this scan_in unread, so the flow's port buffering passed
+    # it by. It gets its buffer here, at the pin, like every other input.
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in${index}_buffer"]
+    set buffered [odb::dbNet_create $block "scan_in${index}_buffered"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, 1080), 716000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, 1080), 356000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $buffered
   }
 
   foreach inst $order {
@@ -153,47 +181,11 @@ foreach chain $chains {
   utl::info FLW 965 "scan_stitch: chain $index on $domain, [llength $order] flops"
 }
 
-# LOCKUP LATCHES
-# Every join into a partition's scan_in[k] gets a latch that is open while clk
-# is low, so that a chain crossing between two trees holds its data for half
-# a cycle against the skew between them. The latch stands at the pin.
-set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
-if {$lockup_master eq "NULL"} {
-  utl::error FLW 967 "scan_stitch: no DLLx1_ASAP7_75t_L for the lockup latches"
-}
-set lockups {}
-for {set way 0} {$way < 8} {incr way} {
-  set partition [$block findInst u_way$way]
-  set clock_net [[$partition findITerm clk] getNet]
-  if {$clock_net eq "NULL"} {
-    utl::error FLW 968 "scan_stitch: u_way$way has no clock net"
-  }
-  for {set index 0} {$index < $core_chains} {incr index} {
-    set pin [$partition findITerm "scan_in\[$index\]"]
-    set data_net [$pin getNet]
-    if {$data_net eq "NULL"} {
-      utl::error FLW 969 "scan_stitch: u_way$way/scan_in\[$index\] is not connected"
-    }
-    set name "scan_lockup_way${way}_chain${index}"
-    set latch [odb::dbInst_create $block $lockup_master $name]
-    set q_net [odb::dbNet_create $block "${name}_q"]
-    [$latch findITerm D] connect $data_net
-    [$latch findITerm CLK] connect $clock_net
-    [$latch findITerm Q] connect $q_net
-    ::top::move $pin $q_net
-    set box [$pin getBBox]
-    $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $latch setPlacementStatus PLACED
-    lappend lockups $name
-  }
-}
-utl::info FLW 970 "scan_stitch: [llength $lockups] lockup latches at the partitions' scan inputs"
-
 # CHAIN LIST
 set stream [open $chain_file w]
 puts $stream "# Scan chains written by flow/brc_top/scan_stitch.tcl. Every stage inverts (SDFH has QN only)."
-puts $stream "# Chains 0 to 7 continue through chain k of u_way0 to u_way7, with the lockup latch"
-puts $stream "# scan_lockup_way<j>_chain<k> ahead of each u_way<j>/scan_in\[k\]."
+puts $stream "# Chains 0 to 7 continue through chain k of u_way0 to u_way7, with the RTL's lockup latch"
+puts $stream "# g_lockup\[j\].g_chain\[k\].u_lockup ahead of each u_way<j>/scan_in\[k\]."
 puts $stream "# chain order instance"
 foreach chain $chains {
   lassign $chain index domain order
