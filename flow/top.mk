@@ -69,15 +69,15 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/brc_top.flow.sdc flow/top.mk \
                    flow/brc_top/config.mk flow/brc_top/rtl.mk flow/brc_top/blackbox_way.tcl \
                    $(patsubst $(TOP_ROOT)/%,%,$(wildcard $(TOP_WAY_VIEWS)))
 TOP_FLOORPLAN_INPUTS = build/brc_top/stamps/synth \
-                       $(addprefix flow/brc_top/,floorplan_pre.tcl geometry.tcl pins.tcl macros.tcl regions.tcl pdn.tcl pdn_stacks.tcl) \
-                       $(patsubst $(TOP_ROOT)/%,%,$(wildcard $(TOP_ROOT)/flow/common/scan_swap.tcl)) \
+                       $(addprefix flow/brc_top/,floorplan_pre.tcl geometry.tcl pins.tcl macros.tcl regions.tcl tapcell_post.tcl pdn.tcl pdn_stacks.tcl) \
+                       $(patsubst $(TOP_ROOT)/%,%,$(wildcard $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_ROOT)/flow/brc_top/scan_swap.tcl)) \
                        $(TOP_RULE_FILES)
 TOP_PLACE_INPUTS = build/brc_top/stamps/floorplan \
                    $(addprefix flow/brc_top/,padding.tcl detail_place_pre.tcl scan_stitch.tcl place_report.tcl)
 TOP_GRT_INPUTS = build/brc_top/stamps/place flow/brc_top/spine_route.tcl
 TOP_CTS_INPUTS = build/brc_top/stamps/place constraints/brc_top.flow.sdc \
-                 $(addprefix flow/brc_top/,cts.mk cts_pre.tcl cts_post.tcl clock_report.tcl)
-TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk route_pre.tcl route_post.tcl)
+                 $(addprefix flow/brc_top/,cts.mk cts_pre.tcl cts_post.tcl cts_balance.tcl clock_report.tcl)
+TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk route_pre.tcl route_post.tcl cts_balance.tcl clock_report.tcl)
 TOP_ECO_INPUTS = build/brc_top/stamps/final flow/brc_top/eco.mk flow/common/eco_timing.tcl \
                  $(addprefix flow/brc_top/,final.mk final_timing.tcl) \
                  constraints/brc_top.func.sdc constraints/brc_top.shift.sdc

@@ -70,13 +70,14 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_pre.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/tapcell_post.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_stacks.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-TOP_SCAN_SWAP = $(wildcard $(TOP_ROOT)/flow/common/scan_swap.tcl)
+TOP_SCAN_SWAP = $(wildcard $(TOP_ROOT)/flow/brc_top/scan_swap.tcl)
 ifneq ($(TOP_SCAN_SWAP),)
 export POST_FLOORPLAN_TCL = $(TOP_SCAN_SWAP)
 endif

@@ -11,7 +11,8 @@ export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/brc_top.flow.sdc
 
 # TIMING REPAIR
 # Setup is repaired to 20 ps over zero, because the way lost 15 ps from the
-# tree to extraction. Hold keeps 15 ps, since flat timing reads hold inside a
-# partition a few ps worse than its view.
+# tree to extraction. Hold keeps 15 ps after the tree. A margin of 25 ps here
+# took hold repair past its buffer limit (RSZ-0060, 9,334 buffers), so the
+# larger margin is kept for the global routes (TOP_GRT_HOLD_MARGIN).
 export HOLD_SLACK_MARGIN = 15
 export TOP_SETUP_SLACK_MARGIN = 20

@@ -1,6 +1,13 @@
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
+# CLOCK BALANCE
+# Gated branches and lone registers brought to the registers' mean arrival
+# (flow/brc_top/cts_balance.tcl), ahead of the clock rule's splits, so that
+# the splits see the final tree.
+source [file join [file dirname [info script]] cts_balance.tcl]
+set balance [::balance::run cts]
+
 # CLOCK RULE
 # Nets that feed both tree buffers and clock pins are split here, ahead of
 # repair, so that timing is repaired on the tree that gets routed.
@@ -19,13 +26,13 @@ set summary [::top::clock_summary "before repair"]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
-repair_timing_helper -hold
+repair_timing_helper -hold -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-set summary [concat $summary [::top::clock_summary "after repair"]]
+set summary [concat $balance $summary [::top::clock_summary "after repair"]]
 set report [open [file join $::env(REPORTS_DIR) 4_cts_top.rpt] w]
 puts $report [join $summary \n]
 close $report

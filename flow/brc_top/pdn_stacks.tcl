@@ -50,6 +50,84 @@ proc ::top::pin_boxes {net layer} {
   return $boxes
 }
 
+# EDGE RAILS
+# pdngen ends each M5 strap at the last rail that it gave a via stack, and it
+# leaves the outermost rail of the spine's rows without one where the rows
+# start a via's enclosure away from the partitions' halo. That rail, the full
+# width of the die, then hangs on its ends (60 mV of drop in brc_top_signoff_2).
+# Each M5 strap is carried on to a rail of its net that lies within one rail
+# pitch beyond its end, with a copy of the strap's nearest via stack.
+set m2 [$tech findLayer M2]
+set m5 [$tech findLayer M5]
+set rail_window [expr {round(0.6 * $::top::dbu)}]
+set edge_stacks 0
+foreach net_name {VDD VSS} {
+  set net [$::top::block findNet $net_name]
+  set rails [::top::net_boxes $net $m2]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set straps {}
+  set stack_boxes {}
+  foreach sw [$net getSWires] {
+    foreach box [$sw getWires] {
+      if {[$box isVia]} {
+        lappend stack_boxes $box
+      } elseif {[$box getTechLayer] eq $m5} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[[$box getTechLayer] getName] in {M3 M4}} {
+        lappend stack_boxes $box
+      }
+    }
+  }
+  foreach strap $straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sy1 - $sy0 < 2 * $rail_window} continue
+    set sxc [expr {($sx0 + $sx1) / 2}]
+    # The strap's via stacks, by the height of their centres.
+    set template_by_y [dict create]
+    foreach box $stack_boxes {
+      set bxc [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {abs($bxc - $sxc) > ($sx1 - $sx0) / 2} continue
+      set byc [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend template_by_y $byc $box
+    }
+    if {![dict size $template_by_y]} continue
+    set heights [lsort -integer [dict keys $template_by_y]]
+    foreach {end limit template_y} [list low $sy0 [lindex $heights 0] high $sy1 [lindex $heights end]] {
+      foreach rail $rails {
+        lassign $rail rx0 ry0 rx1 ry1
+        if {$rx0 > $sx0 || $rx1 < $sx1} continue
+        set ryc [expr {($ry0 + $ry1) / 2}]
+        if {$end eq "low" && !($ryc < $limit && $ryc > $limit - $rail_window)} continue
+        if {$end eq "high" && !($ryc > $limit && $ryc < $limit + $rail_window)} continue
+        if {[dict exists $template_by_y $ryc]} continue
+        set dy [expr {$ryc - $template_y}]
+        foreach box [dict get $template_by_y $template_y] {
+          if {[$box isVia]} {
+            lassign [$box getViaXY] vx vy
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+              set via [$box getTechVia]
+            }
+            odb::dbSBox_create $swire $via $vx [expr {$vy + $dy}] STRIPE
+          } else {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $dy}] \
+              [$box xMax] [expr {[$box yMax] + $dy}] STRIPE
+          }
+        }
+        # The strap itself, carried on over the new stack.
+        set half [expr {($sx1 - $sx0) / 2}]
+        if {$end eq "low"} {
+          odb::dbSBox_create $swire $m5 $sx0 [expr {$ryc - $half}] $sx1 $sy0 STRIPE
+        } else {
+          odb::dbSBox_create $swire $m5 $sx0 $sy1 $sx1 [expr {$ryc + $half}] STRIPE
+        }
+        incr edge_stacks
+      }
+    }
+  }
+}
+utl::info FLW 959 "pdn_stacks: $edge_stacks M5 straps carried on to an edge rail"
+
 set stacks 0
 set bare 0
 foreach net_name {VDD VSS} {

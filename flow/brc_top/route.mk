@@ -7,9 +7,16 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_post.tcl
 # instead, with scan_en held for setup as in the func mode.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Slew and capacitance are repaired 20% inside their limits on the global
-# routes, as in the partition, where extraction read 10% above the estimate.
-export TOP_SLEW_MARGIN = 20
+# Hold is repaired to 20 ps on the global routes. brc_top_route_1 lost 27 ps
+# of hold at SS from the global routes (+16.7 ps) to extraction (-11.2 ps),
+# most of it on paths between the gated branches, which are balanced now.
+export TOP_GRT_HOLD_MARGIN = 20
+
+# Slew and capacitance are repaired inside their limits on the global
+# routes. In the partition extraction read 10% above the estimate; at the top
+# a margin of 20% left 11 pins over 320 ps at SS on long spine wires
+# (brc_top_signoff_2), so slew keeps 35%.
+export TOP_SLEW_MARGIN = 35
 export TOP_CAP_MARGIN = 20
 
 # FILL

@@ -1,10 +1,23 @@
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The step of the tree stage again (flow/brc_top/cts_balance.tcl), now with
+# the global routes' parasitics, which come nearer the extracted ones.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] cts_balance.tcl]
+set ::balance::parasitics global_routing
+::balance::run grt
+
 # TIMING REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
-repair_timing_helper -hold
+set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
+if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
+  # The buffers placed before the limit stay; the summary below shows the rest.
+  utl::warn FLW 986 "hold repair on the global routes stopped: $message"
+}
 
 detailed_placement
 global_route -congestion_iterations 30 \
