@@ -24,8 +24,22 @@ set summary [::top::clock_summary "before repair"]
 # free, which reaches the shift paths. The clock gates' SE pins see scan_en
 # against the 952 ps clock, which only the shift clock ever asks of them.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing_helper -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
+repair_timing_helper -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
+
+# HOLD CELLS
+# The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67 with
+# them. Input hold at the top needs 60 to 100 ps on about 560 port bits (5%
+# derates on 680 ps of clock latency against an input delay of 0), and chains
+# of BUFx2 that long took hold repair past its buffer limit (RSZ-0060 after
+# 9,341 buffers). The hold buffers are freed for hold repair.
+set hold_cells {}
+foreach vt {L SL} {
+  foreach size {1 2 3 4} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_$vt
+  }
+}
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing_helper -hold -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

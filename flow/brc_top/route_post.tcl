@@ -11,8 +11,18 @@ set ::balance::parasitics global_routing
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
-repair_timing_helper -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
+repair_timing_helper -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
+
+# HOLD CELLS
+# The hold buffers are freed for repair, as after the tree (cts_post.tcl).
+set hold_cells {}
+foreach vt {L SL} {
+  foreach size {1 2 3 4} {
+    lappend hold_cells HB${size}xp67_ASAP7_75t_$vt
+  }
+}
+unset_dont_use [get_lib_cells $hold_cells]
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
   # The buffers placed before the limit stay; the summary below shows the rest.
