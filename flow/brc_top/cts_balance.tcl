@@ -20,6 +20,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 namespace eval ::balance {
   variable corner slow
   variable parasitics placement  ;# or global_routing, after global route
+  variable moves 1          ;# steps 2 and 3, which reconnect clock pins
   variable early_ps 12.0    ;# a gate's registers may arrive this much before their target
   variable input_lead_ps 30.0  ;# input registers' target, before the mean
   variable late_ps 40.0     ;# a lone free register may arrive this much after the mean
@@ -189,6 +190,18 @@ namespace eval ::balance {
       set count [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
       lappend lines [format "gate %s after balance: %d buffers ahead, %.1f ps from the mean %.1f ps" \
         $name $count [expr {$gate_mean - $all_mean}] $all_mean]
+    }
+
+    variable moves
+    if {!$moves} {
+      set registers [measure]
+      set all_mean [mean $registers [dict keys $registers]]
+      lappend lines [format "balance: %d buffers ahead of gates; slow register arrivals, mean %.1f ps" \
+        [tcl::mathop::+ 0 {*}[dict values $added]] $all_mean]
+      foreach line $lines {
+        utl::info FLW 985 $line
+      }
+      return $lines
     }
 
     # 2. LATE REGISTERS OF THE FREE TREE

@@ -1,10 +1,12 @@
 # CLOCK BALANCE ON GLOBAL ROUTES
-# The step of the tree stage again (flow/brc_top/cts_balance.tcl), now with
-# the global routes' parasitics, which come nearer the extracted ones.
+# The gates' part of the tree stage's step (flow/brc_top/cts_balance.tcl),
+# with the global routes' parasitics, which come nearer the extracted ones.
+# Moving clock pins would leave their global routes stale (EST-0104).
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] cts_balance.tcl]
 set ::balance::parasitics global_routing
+set ::balance::moves 0
 ::balance::run grt
 
 # TIMING REPAIR ON GLOBAL ROUTES
