@@ -194,8 +194,10 @@ Second review
      - The budgets count from the mean clock arrival at the block's registers, as
        sign-off measures them, and the integration notes state that reference and
        the block's insertion delay so that the chip matches it. Inputs have a
-       minimum delay of 0 from the same reference, so the ~560 inputs need no hold
-       buffers.
+       minimum delay of 0 from the same reference. That was expected to leave
+       the ~560 inputs without hold buffers, but the 5% early and late derates on
+       about 680 ps of latency ask 60 to 100 ps of input hold at SS, which the
+       flow repairs with hold buffers (brc_top_route_2).
      - Whole sign-off runs brc_way_signoff_2 (port budgets and skew pass) and
        brc_top_signoff_1: the top's port budgets pass, but port-register skew
        at the west inputs is 118 ps against 47.6 ps (open, row F2).
@@ -235,31 +237,44 @@ Faults found in the first full pass
        registers that feed them, so `u_issue/c2_handle` into delay stage 0 and
        the installer's mask into `u_issue/req_mask` miss hold by up to 11.2 ps.
      - high
-     - Hold buffers by a routed ECO, or gated branches balanced with the rest of
-       the tree. A routed ECO placed 35 buffers, but its detailed route did not
-       converge in the time given. Open.
-     - brc_top_signoff_1 and 2, slack items; flat timing in brc_top_signoff_2.
+     - The top's tree is balanced after it is built (flow/brc_top/cts_balance.tcl):
+       buffers ahead of early clock gates, late lone registers and late leaves
+       fed from a nearer net of the free tree, measured at SS. Hold is repaired
+       to 20 ps on the global routes, with the hold buffers HB1xp67 to HB4xp67
+       freed. A routed ECO placed 35 buffers in brc_top_route_1 but its detailed
+       route did not converge.
+     - brc_top_signoff_1 and 2, slack items; flat timing in brc_top_signoff_2;
+       brc_top_route_2 and brc_top_signoff_3.
    * - F2
-     - The west input registers (`u_ingress`) are clocked 118 ps after the mean
-       register arrival at SS, which breaks the port-register skew limit.
+     - The west input registers (`u_ingress`) are clocked 57 ps before the mean
+       register arrival at SS behind their clock gate, and the lone
+       `u_ingress/c1_valid` 118 ps after it, which breaks the port-register
+       skew limit (47.6 ps).
      - medium
-     - A trunk of the top's own from the south centre along the spine, with the
-       west registers on a tap of their own. Open.
-     - brc_top_signoff_1 and 2, clocks item.
+     - The balance step above puts the input registers' gate 30 ps before the
+       mean (input hold needs the lead) and moves `c1_valid` onto the gate's
+       clock net behind a chain of buffers.
+     - brc_top_signoff_1 and 2, clocks item; brc_top_signoff_3.
    * - F3
-     - The top's VDD grid drops 60 mV (8.6%) at the centre of the spine's north
-       edge (269, 133 um) with every partition charged at 42 mW, while VSS
-       passes.
+     - The top's VDD grid drops 60 mV (8.6%) at the spine's south edge
+       (269, 133 um) with every partition charged at 42 mW, while VSS passes.
      - high
-     - Not diagnosed yet. The asymmetry points at the VDD straps or via stacks
-       near the partitions' supply pins.
-     - brc_top_signoff_2, ir item.
+     - The drop sits on one rail, the VDD rail at the bottom of the spine's
+       lowest row (y = 132.57 um), which pdngen left without any via to the M5
+       straps, so the rail was fed only from its far ends. pdn_stacks.tcl now
+       carries each M5 strap on to that rail with a copy of the strap's via
+       stack. The sub-micron row strips at the die's west and east edges, fed by
+       one M5 strap 130 um long (4% drop at the east edge), are removed after
+       tap insertion.
+     - brc_top_signoff_2, ir item; brc_top_signoff_3.
    * - F4
      - The lockup latches that the flow adds in front of each partition's
        scan_in still pass data with scan_en at 0, so the partitions' scan inputs
        in the final netlist differ from the RTL and the synthesised netlist.
      - medium
-     - Declare the lockup latches in the RTL behind a wrapper, as the clock gates
-       are, so that equivalence pairs them. Open.
-     - brc_top_signoff_1 and 2, equiv and rtl items.
+     - The 64 latches stand in the RTL behind `brc_lockup` (DLLx1 behind an AND
+       with `scan_en`), so equivalence pairs them, and in function they and the
+       partitions' scan inputs hold 0. The scan stitch only places the top's
+       segment in front of the way-0 latches.
+     - brc_top_signoff_1 and 2, equiv and rtl items; brc_top_signoff_3.
 

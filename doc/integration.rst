@@ -61,10 +61,12 @@ ports at the same mean arrival, or charge the difference to its own side of the
 budget. The block's port registers stay within sign-off's port-skew window of the
 mean.
 
-Inputs carry a minimum delay of 0 from the same reference, which keeps hold
-buffers off the block's ~560 `clk` inputs. The chip must therefore hold each input
-until the block's mean clock arrival. A chip register clocked at that reference
-does this through its own clock-to-output delay.
+Inputs carry a minimum delay of 0 from the same reference. The chip must
+therefore hold each input until the block's mean clock arrival. A chip register
+clocked at that reference does this through its own clock-to-output delay. The
+block covers the 5% derates on its own latency with hold buffers behind its ~560
+`clk` inputs, and its input registers are clocked about 30 ps ahead of the mean
+to keep that chain short.
 
 The Liberty view times each port from the `clk` pin and so includes the insertion
 delay. The APB ports are timed on `pclk` and cross to the core inside the block.
