@@ -8,7 +8,7 @@ downstream forwarding table and installed into an 8-way skewed-associative table
 of 4,096 entries without stopping lookups. It is built on ASAP7 at 1.05 GHz as
 eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
-![Routed top with the eight way partitions (run brc_top_route_1)](runs/brc_top_route.png)
+![Routed top with the eight way partitions (run brc_top_route_2)](runs/brc_top_route.png)
 
 **The design is not signed off.** Both levels are built at full size to GDS
 on the planned floorplan (eight ways, 48 SRAMs, die 720 x 360 um), and each
