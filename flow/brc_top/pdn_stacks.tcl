@@ -64,7 +64,7 @@ set edge_stacks 0
 foreach net_name {VDD VSS} {
   set net [$::top::block findNet $net_name]
   set rails [::top::net_boxes $net $m2]
-  set swire [odb::dbSWire_create $net ROUTED]
+  set swire ""
   set straps {}
   set stack_boxes {}
   foreach sw [$net getSWires] {
@@ -101,6 +101,9 @@ foreach net_name {VDD VSS} {
         if {$end eq "high" && !($ryc > $limit && $ryc < $limit + $rail_window)} continue
         if {[dict exists $template_by_y $ryc]} continue
         set dy [expr {$ryc - $template_y}]
+        if {$swire eq ""} {
+          set swire [odb::dbSWire_create $net ROUTED]
+        }
         foreach box [dict get $template_by_y $template_y] {
           if {[$box isVia]} {
             lassign [$box getViaXY] vx vy
