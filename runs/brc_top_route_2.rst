@@ -116,3 +116,19 @@ Global route read +12.1 ps of hold at FF on the same database, so this leaf
 lost about 30 ps to extraction. It is one of the leaves the balance step fed
 anew or loaded with moved registers, whose delay was judged on placement
 parasitics. Not repaired in this run.
+
+Defect found at sign-off
+------------------------
+
+Sign-off's equivalence and its workload run on the final netlist failed
+(brc_top_signoff_3): 85 registers' next states differ from the synthesised
+netlist, and `u_issue/_1978_.B` is undriven. The net behind it, net257, was
+driven by the tie cell ``u_miss/u_installer/_6328__258`` (TIEHIx1) in the
+floorplan's first step, and had no driver from the tap stage on. The new
+tapcell_post.tcl removed every cell inside the removed edge-strip rows, and
+the floorplan's two tie cells (``_23__1``, TIELOx1, and the TIEHIx1 above)
+still stood at the core's corner (1080, 1080) until global placement, inside
+the west strip's lowest row. The step now removes only tap and end-cap cells
+(commit b5a6dc1), which a trial on the same database confirms (3,896 cells
+removed, both tie cells kept). The routed database of this run is therefore
+wrong in function, and the top has to be rebuilt from the floorplan.
