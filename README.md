@@ -12,13 +12,19 @@ eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
 **The design is not signed off.** Both levels are built at full size to GDS
 on the planned floorplan (eight ways, 48 SRAMs, die 720 x 360 um), and each
-has had a whole `signoff` run. The partition's run gives SIGNOFF PASS. The
-top's fails: it misses hold by up to 11.2 ps on gated registers, skew at its
-west input registers, slew on eleven long wires, IR drop on VDD (8.6%), and the
-equivalence of the partitions' scan inputs behind the lockup latches. The clock
-trunk rule is not met at either level. The
-trial synthesis (runs/trial_synthesis.rst) keeps eight ways. Open items are
-listed below and in `signoff/pending`.
+has had whole `signoff` runs. The partition's run gives SIGNOFF PASS. The top
+was rebuilt (run brc_top_route_2) with the lockup latches in the RTL, a clock
+tree balanced after it is built, hold buffer cells and the supply fixes for
+the VDD drop. Its sign-off run (brc_top_signoff_3) fails. The floorplan step
+that removed the edge-strip rows also removed two tie cells, so that database
+is wrong in function: equivalence fails, and the workload on the final netlist,
+which power and IR drop need, fails too. Hold misses by 19.5 ps at FF on one
+late clock leaf, six leaf clock pins exceed the 60 ps slew limit at TT, and the
+control-logic mutants stay at 12 of 20. Port-register skew, slew, LVS and the
+partitions' scan-input equivalence now pass. The step is fixed (commit
+b5a6dc1) and the top must be rebuilt from its floorplan. The clock trunk rule
+is not met at either level. The trial synthesis (runs/trial_synthesis.rst)
+keeps eight ways. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,23 +38,23 @@ sign-off SDCs, on extracted parasitics.
 | way setup, placed (ideal clocks) | within 5% of 952 ps | +43.5 ps | brc_way_place_1, c9092f1 |
 | top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 |
 | way setup / hold, routed | 0 / 0 | +11.3 ps / +3.8 ps | brc_way_eco_1, 1807336 |
-| top setup / hold, routed | 0 / 0 | +9.1 ps / -11.2 ps at SS, -5.7 ps at FF (missed) | brc_top_route_1, 56cc38a SDCs |
-| top port-register skew | 47.6 ps | 118 ps at SS (missed) | brc_top_signoff_1 |
+| top setup / hold, routed | 0 / 0 | +13.9 ps / +4.3 ps at SS, -19.5 ps at FF (missed) | brc_top_route_2 (flow's final report), efdb1e7 |
+| top port-register skew | 47.6 ps | passes at every corner | brc_top_signoff_3 |
 | placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 |
-| routed cells, all levels | | 8 x 26,655 + 45,241 = 258,481 | brc_way_eco_1, brc_top_route_1 |
-| SLVT share | at most 35% | 0.4% way, 0.5% top | brc_way_eco_1, brc_top_route_1 |
+| routed cells, all levels | | 8 x 26,655 + 42,575 = 255,815 | brc_way_eco_1, brc_top_route_2 |
+| SLVT share | at most 35% | 0.4% way, 0.8% top | brc_way_eco_1, brc_top_route_2 |
 | partition utilisation | 53% at start | 52.9% synthesised, 55.8% routed | brc_way_place_1, brc_way_eco_1 |
-| router violations | 0 | 0 (way), 0 (top) | brc_way_route_5, brc_top_route_1 |
+| router violations | 0 | 0 (way), 0 (top) | brc_way_route_5, brc_top_route_2 |
 | DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_1, brc_top_signoff_1 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,369, 0, 0 (top) | brc_way_clock_rule_1, brc_top_route_1 |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,434, 0, 0 (top, missed) | brc_way_clock_rule_1, brc_top_route_2 |
 | static IR drop, way | 1% | 0.50% (VSS), estimate: SRAMs at 3 mW | brc_way_signoff_2 |
-| static IR drop, top | 2% | VDD 8.6% (missed), VSS 0.87% | brc_top_signoff_2 |
+| static IR drop, top | 2% | not judged: the workload fails on the final netlist (VDD 8.6% in brc_top_signoff_2) | brc_top_signoff_3 |
 | mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | bench of d639fc1 |
-| mutants, top | 26 of 30, 14 of 20 | 24 of 30, 12 of 20 (missed) | bench of d639fc1 |
+| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 12 of 20 (control missed) | brc_top_signoff_3, bench of 8c27ef1 |
 | coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 98.4 / 95.9% | bench of d639fc1 |
-| scan shift, every chain | pass | way 8 of 8, top 9 of 9 (30,979 stages) | `make scan-shift-way`, `scan-shift-top` |
+| scan shift, every chain | pass | way 8 of 8, top 9 of 9 (30,979 stages) | `make scan-shift-way`, `scan-shift-top` on brc_top_route_2 |
 | four-state run after reset | no unknown control output | pass, 1,834 cycles | `make fourstate`, 1807336 |
-| whole sign-off, both levels | SIGNOFF PASS | PASS (way), FAIL (top) | brc_way_signoff_2, brc_top_signoff_2 |
+| whole sign-off, both levels | SIGNOFF PASS | PASS (way), FAIL (top) | brc_way_signoff_2, brc_top_signoff_3 |
 | flat timing, func at SS | 0 | setup +5.6 ps, hold -11.2 ps (missed) | `make flat-timing`, brc_top_signoff_2 |
 
 Figures that rest on the SRAM's typical-only timing view or on the
@@ -95,28 +101,21 @@ GDS) in `build/brc_way/handoff` and `build/brc_top/handoff`. Other targets:
 
 ## Open items
 
-- Top hold: 7 endpoints at SS (-11.2 ps) and 4 at FF (-5.7 ps) in func, and
-  24 SI pins at FF (-10.3 ps) in shift, where gated capture clocks arrive about
-  60 ps after the launch. A routed hold ECO placed 35 buffers but its detailed
-  route did not converge in the time given (record brc_top_signoff_1).
-- Top clock tree: the west input registers are clocked 118 ps after the mean
-  (port-register skew limit 47.6 ps), and eight leaf clock pins have 91 ps of
-  slew at TT against 60 ps.
-- Top slew: eleven pins over 320 ps at SS on long spine wires; `scan_in[8]`
-  reaches its first flop without a buffer.
-- Equivalence at the top: the lockup latches in front of the partitions' scan
-  inputs are added in layout, so the partitions' scan_in pins differ from the
-  RTL. They should be declared in the RTL behind a wrapper.
-- Top IR drop: VDD drops 8.6% at the centre of the spine's north edge while
-  VSS drops 0.87%; not diagnosed.
-- The clock trunk layer rule is not met (421 in the way, 1,369 at the top);
+- The routed top of run brc_top_route_2 lacks two tie cells that the
+  edge-strip step removed (fixed in b5a6dc1). The top is being rebuilt from its
+  floorplan; equivalence, the final-netlist workload, power and IR drop wait on
+  that rebuild.
+- Top hold: 31 endpoints at FF miss by up to 19.5 ps in func, all on the
+  `u_miss/return_key` leaf, which extraction made about 30 ps later than the
+  global routes did. Shift hold passes.
+- Top clock slew: six leaf clock pins at 70 ps at TT against 60 ps.
+- The `rtl` check still reads `u_miss.u_installer.ins_way[1]` undecided in
+  brc_top_signoff_2; run 3's rtl result is dominated by the tie-cell defect.
+- Top VDD IR drop: the cause found in brc_top_signoff_2 (a rail without vias
+  at the spine's south edge) is fixed in the flow but not yet judged.
+- The clock trunk layer rule is not met (421 in the way, 1,434 at the top);
   the cause is in record brc_way_clock_rule_1.
-- Mutants at the top: 24 of 30 and 12 of 20 against 26 and 14.
-- The bench's `+test=flush` fails its own model check with three seeds other
-  than the default one.
+- Mutants at the top: 12 of 20 in control logic against 14. The survivors are
+  age logic of entries that the table run does not reach in its time budget.
 - The top's flow SDC gives the scan ports, `scan_en`, `test_mode` and the
   `rst_n` bypass ten-cycle multicycles; the reasons are written in the file.
-- A full rebuild of the top from the current commit was stopped at detailed
-  routing (record brc_top_route_1), so the routed top was built with the flow
-  of e084529 and the RTL of 1170122, whose only difference from the current
-  RTL is the reset synchroniser's Icarus workaround.
