@@ -13,3 +13,4 @@ brc_top_route_1,brc_top,e084529,views,9.1,0.0,-11.2,0,0,5970.8,45241,"sign-off S
 brc_way_signoff_2,brc_way,d639fc1,signoff,11.3,0.0,3.7,0,0,3440.3,26655,"SIGNOFF PASS on the eco database, recorded; clock trunk rule 421 open"
 brc_top_signoff_2,brc_top,ec45885,signoff,9.1,0.0,-11.2,0,0,5982.0,45241,"SIGNOFF FAIL: hold, port skew, slew, VDD IR 8.6%, lockup latches in equivalence; DRC and LVS pass; recorded"
 brc_top_route_2,brc_top,efdb1e7,views,13.9,0.0,-19.5,0,0,6049.9,42575,"lockups in RTL, tree balance, HB hold cells; hold misses at FF on one late leaf (u_miss/return_key); two tie cells removed by the edge-strip step, so the netlist is wrong in function (fixed in b5a6dc1, rebuild needed); 1 Vt swap by the ECO"
+brc_top_signoff_3,brc_top,8c27ef1,signoff,13.9,0.0,-19.5,0,0,6061.1,42575,"SIGNOFF FAIL: two tie cells removed by the edge-strip step (structure, equiv, rtl, power, ir), FF hold on one leaf, TT clock slew, control mutants, levels; port skew, slew, DRC and LVS pass; recorded"

@@ -20,8 +20,9 @@ that removed the edge-strip rows also removed two tie cells, so that database
 is wrong in function: equivalence fails, and the workload on the final netlist,
 which power and IR drop need, fails too. Hold misses by 19.5 ps at FF on one
 late clock leaf, six leaf clock pins exceed the 60 ps slew limit at TT, and the
-control-logic mutants stay at 12 of 20. Port-register skew, slew, LVS and the
-partitions' scan-input equivalence now pass. The step is fixed (commit
+control-logic mutants stay at 12 of 20. The sign-off of the partition must be
+repeated, because its record hashed the top's RTL. Port-register skew, slew,
+DRC, LVS and the partitions' scan-input equivalence now pass. The step is fixed (commit
 b5a6dc1) and the top must be rebuilt from its floorplan. The clock trunk rule
 is not met at either level. The trial synthesis (runs/trial_synthesis.rst)
 keeps eight ways. Open items are listed below and in `signoff/pending`.
@@ -39,13 +40,13 @@ sign-off SDCs, on extracted parasitics.
 | top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 |
 | way setup / hold, routed | 0 / 0 | +11.3 ps / +3.8 ps | brc_way_eco_1, 1807336 |
 | top setup / hold, routed | 0 / 0 | +13.9 ps / +4.3 ps at SS, -19.5 ps at FF (missed) | brc_top_route_2 (flow's final report), efdb1e7 |
-| top port-register skew | 47.6 ps | passes at every corner | brc_top_signoff_3 |
+| top port-register skew | 47.6 ps | 38.8 ps at SS, 34.9 ps at TT, 33.1 ps at FF | brc_top_signoff_3 |
 | placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 |
 | routed cells, all levels | | 8 x 26,655 + 42,575 = 255,815 | brc_way_eco_1, brc_top_route_2 |
 | SLVT share | at most 35% | 0.4% way, 0.8% top | brc_way_eco_1, brc_top_route_2 |
 | partition utilisation | 53% at start | 52.9% synthesised, 55.8% routed | brc_way_place_1, brc_way_eco_1 |
 | router violations | 0 | 0 (way), 0 (top) | brc_way_route_5, brc_top_route_2 |
-| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_1, brc_top_signoff_1 |
+| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_1, brc_top_signoff_3 |
 | clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,434, 0, 0 (top, missed) | brc_way_clock_rule_1, brc_top_route_2 |
 | static IR drop, way | 1% | 0.50% (VSS), estimate: SRAMs at 3 mW | brc_way_signoff_2 |
 | static IR drop, top | 2% | not judged: the workload fails on the final netlist (VDD 8.6% in brc_top_signoff_2) | brc_top_signoff_3 |
