@@ -33,6 +33,7 @@
       "rtl/brc_hash_pkg.sv",
       "rtl/brc_way_ecc_pkg.sv",
       "rtl/brc_icg.sv",
+      "rtl/brc_lockup.sv",
       "rtl/brc_sram.sv",
       "rtl/brc_sync.sv",
       "rtl/brc_secded_enc.sv",
