@@ -76,9 +76,10 @@ TOP_PLACE_INPUTS = build/brc_top/stamps/floorplan \
                    $(addprefix flow/brc_top/,padding.tcl detail_place_pre.tcl scan_stitch.tcl place_report.tcl)
 TOP_GRT_INPUTS = build/brc_top/stamps/place flow/brc_top/spine_route.tcl
 TOP_CTS_INPUTS = build/brc_top/stamps/place constraints/brc_top.flow.sdc \
-                 $(addprefix flow/brc_top/,cts.mk cts_pre.tcl cts_post.tcl cts_balance.tcl clock_report.tcl)
-TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk route_pre.tcl route_post.tcl cts_balance.tcl clock_report.tcl)
-TOP_ECO_INPUTS = build/brc_top/stamps/final flow/brc_top/eco.mk flow/common/eco_timing.tcl \
+                 $(addprefix flow/brc_top/,cts.mk cts_pre.tcl cts_post.tcl cts_balance.tcl clock_slew.tcl clock_report.tcl)
+TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk route_pre.tcl route_post.tcl cts_balance.tcl \
+                   clock_slew.tcl clock_report.tcl)
+TOP_ECO_INPUTS = build/brc_top/stamps/final flow/brc_top/eco.mk flow/common/eco_timing.tcl flow/common/eco_hold.tcl \
                  $(addprefix flow/brc_top/,final.mk final_timing.tcl) \
                  constraints/brc_top.func.sdc constraints/brc_top.shift.sdc
 TOP_VIEWS_INPUTS = build/brc_top/stamps/eco flow/common/views_liberty.tcl flow/brc_top/views_abstract.tcl
@@ -106,7 +107,7 @@ TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/brc_top/eco
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/brc_top/eco
 TOP_ECO_OUTPUTS = $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc \
                     6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) \
-                  $(addprefix $(TOP_ECO_REPORTS)/,5_4_eco.rpt 6_signoff_func.rpt 6_signoff_shift.rpt)
+                  $(addprefix $(TOP_ECO_REPORTS)/,5_4_eco.rpt 5_5_eco_hold.rpt 6_signoff_func.rpt 6_signoff_shift.rpt)
 TOP_HANDOFF = $(TOP_WORK)/handoff
 TOP_VIEWS_OUTPUTS = $(addprefix $(TOP_HANDOFF)/,brc_top.lef brc_top_slow.lib brc_top_typical.lib brc_top_fast.lib \
                       brc_top.v brc_top_slow.spef brc_top_fast.spef brc_top.sdc brc_top.gds)
@@ -206,10 +207,13 @@ top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_FINAL_OUTPUTS),$(TOP_FINAL_TARGETS),$(TOP_DONT_USE))
 
 # TIMING ECO
-# As in the partition: Vt swaps on the routed database, then the stock final
-# stage in the eco variant, whose database is the top's final one.
+# As in the partition: Vt swaps on the routed database. Hold misses left on
+# the extracted wires then get buffers that are placed and routed on the
+# routed database (flow/common/eco_hold.tcl). The stock final stage runs in
+# the eco variant, whose database is the top's final one.
 TOP_ECO_CONFIG = +DESIGN_CONFIG=$(TOP_ROOT)/flow/brc_top/eco.mk
 TOP_ECO_TARGETS = $(call TOP_RUN,../common/eco_timing.tcl,5_4_eco)$(TOP_ECO_CONFIG) \
+                  $(call TOP_RUN,../common/eco_hold.tcl,5_5_eco_hold)$(TOP_ECO_CONFIG) \
                   do-finish$(TOP_ECO_CONFIG) do-gds$(TOP_ECO_CONFIG) \
                   $(call TOP_RUN,final_timing.tcl,6_signoff_func)+TOP_MODE=func$(TOP_ECO_CONFIG) \
                   $(call TOP_RUN,final_timing.tcl,6_signoff_shift)+TOP_MODE=shift$(TOP_ECO_CONFIG)

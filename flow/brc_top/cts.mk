@@ -16,3 +16,8 @@ export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/brc_top.flow.sdc
 # larger margin is kept for the global routes (TOP_GRT_HOLD_MARGIN).
 export HOLD_SLACK_MARGIN = 15
 export TOP_SETUP_SLACK_MARGIN = 20
+
+# CLOCK SLEW
+# Clock pins may see 60 ps at TT, about 90 ps at SS. The estimate read about
+# 10% under extraction in the partition, so the flow repairs to 75 ps at SS.
+export TOP_CLOCK_SLEW_PS = 75

@@ -31,6 +31,7 @@ namespace eval ::balance {
   variable step_ps 24.0     ;# first guess of one BUFx4 at the slow corner, measured again on each gate after a round
   variable reach_um 80.0    ;# how far a late register's clock pin may be moved
   variable serial 0
+  variable changed_pins {}  ;# clock pins on the leaves that step 2 or 3 changed
 
   proc is_buffer {cell} {
     if {[llength $cell] != 1 || [catch {get_property $cell ref_name} ref]} { return 0 }
@@ -291,6 +292,11 @@ namespace eval ::balance {
       disconnect_pin $old_net [get_pins $name]
       connect_pin $best [get_pins $name]
       dict incr loads_added [get_full_name $best]
+      variable changed_pins
+      lappend changed_pins $name
+      foreach load [get_pins -of_objects $best -filter "direction==input"] {
+        if {[dict exists $registers [get_full_name $load]]} { lappend changed_pins [get_full_name $load] }
+      }
       lappend chains [list $name $x $y $best_count]
       incr moved
       lappend lines [format "register %s: %.1f ps after the mean, moved to net %s %.1f um away behind %d buffers" \
@@ -380,6 +386,8 @@ namespace eval ::balance {
       connect_pin $best $driver_input
       lappend chains [list [get_full_name $driver_input] $x $y $best_count]
       incr reparented
+      variable changed_pins
+      lappend changed_pins {*}$names
       lappend lines [format "leaf %s: %d clock pins late by %.1f ps, fed from %s %.1f um away behind %d buffers" $net \
         [llength $names] [expr {[mean $registers $names] - $all_mean}] [get_full_name $best] [expr {$best_distance / 1000.0}] $best_count]
     }
@@ -421,6 +429,15 @@ namespace eval ::balance {
       set low [expr {min($low, $arrival)}]
       set high [expr {max($high, $arrival)}]
     }
+    # The changed leaves' clock pins are kept in the database for the hold
+    # repair on the global routes (route_post.tcl).
+    variable changed_pins
+    set changed_pins [lsort -unique $changed_pins]
+    set block [ord::get_db_block]
+    set property [odb::dbStringProperty_find $block balance_clock_pins]
+    if {$property ne "NULL"} { odb::dbProperty_destroy $property }
+    odb::dbStringProperty_create $block balance_clock_pins [join $changed_pins " "]
+    lappend lines [format "balance: %d clock pins on changed leaves" [llength $changed_pins]]
     lappend lines [format "balance: %d buffers ahead of gates, %d registers moved, %d leaves fed anew, %d idle buffers removed; slow register arrivals %.1f to %.1f ps, mean %.1f ps" \
       [tcl::mathop::+ 0 {*}[dict values $added]] $moved $reparented $removed $low $high $all_mean]
     foreach line $lines {

@@ -41,12 +41,17 @@ foreach vt {L SL} {
 }
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing_helper -hold -max_buffer_percent 30
+
+# CLOCK SLEW
+source [file join [file dirname [info script]] clock_slew.tcl]
+set slew [::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "after the tree"]
+
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-set summary [concat $balance $summary [::top::clock_summary "after repair"]]
+set summary [concat $balance $summary $slew [::top::clock_summary "after repair"]]
 set report [open [file join $::env(REPORTS_DIR) 4_cts_top.rpt] w]
 puts $report [join $summary \n]
 close $report

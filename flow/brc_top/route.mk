@@ -12,6 +12,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # most of it on paths between the gated branches, which are balanced now.
 export TOP_GRT_HOLD_MARGIN = 20
 
+# The clock pins of the leaves that the balance step changed keep 20 ps more
+# hold uncertainty during that repair, the flow SDC's 8 ps being replaced.
+export TOP_HOLD_UNCERTAINTY = 8
+export TOP_BALANCE_HOLD_PS = 20
+
 # Slew and capacitance are repaired inside their limits on the global
 # routes. In the partition extraction read 10% above the estimate; at the top
 # a margin of 20% left 11 pins over 320 ps at SS on long spine wires

@@ -26,10 +26,32 @@ foreach vt {L SL} {
 }
 unset_dont_use [get_lib_cells $hold_cells]
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
+
+# LEAVES THAT THE BALANCE STEP CHANGED
+# Their clock pins get a larger hold uncertainty while hold is repaired.
+# In brc_top_signoff_3 the only FF hold misses were on such a leaf, which
+# read 31.6 ps less hold after extraction than on its global routes.
+set balance_pins {}
+set property [odb::dbStringProperty_find [ord::get_db_block] balance_clock_pins]
+if {$property ne "NULL"} {
+  set balance_pins [get_pins -quiet [$property getValue]]
+}
+if {[llength $balance_pins]} {
+  set_clock_uncertainty -hold [expr {$::env(TOP_HOLD_UNCERTAINTY) + $::env(TOP_BALANCE_HOLD_PS)}] $balance_pins
+}
+utl::info FLW 989 "hold uncertainty raised by $::env(TOP_BALANCE_HOLD_PS) ps on [llength $balance_pins] clock pins of changed leaves"
 if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
   # The buffers placed before the limit stay; the summary below shows the rest.
   utl::warn FLW 986 "hold repair on the global routes stopped: $message"
 }
+if {[llength $balance_pins]} {
+  unset_clock_uncertainty -hold $balance_pins
+}
+
+# CLOCK SLEW
+# As after the tree (clock_slew.tcl), with the global routes' parasitics.
+source [file join [file dirname [info script]] clock_slew.tcl]
+::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route"
 
 detailed_placement
 global_route -congestion_iterations 30 \

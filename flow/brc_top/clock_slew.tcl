@@ -1,0 +1,86 @@
+# CLOCK SLEW
+# Sign-off limits clock pins to 60 ps of slew at TT. The flow times only SS
+# and FF, where the clock buffers' output slew is 1.5 times their TT value
+# (BUFx4 to BUFx12 in the INVBUF Liberty tables), so every clock net whose
+# loads see more than TOP_CLOCK_SLEW_PS at SS gets a larger driver. The leaf
+# of u_issue/req_inj_word, which the balance step had loaded with moved
+# registers, read 70.5 ps at TT in brc_top_signoff_3.
+
+namespace eval ::clock_slew {
+  variable allowed {BUFx4 BUFx8 BUFx12 BUFx16f}
+
+  proc clock_nets {} {
+    set nets {}
+    set seen [dict create]
+    set frontier {}
+    foreach port [get_ports -quiet {clk pclk}] {
+      lappend frontier [get_nets [get_full_name $port]]
+    }
+    while {[llength $frontier]} {
+      set frontier [lassign $frontier net]
+      if {$net in {"" NULL} || [dict exists $seen [get_full_name $net]]} continue
+      dict set seen [get_full_name $net] 1
+      lappend nets $net
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -quiet -of_objects $load]
+        if {$cell in {"" NULL}} continue
+        if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [get_property $cell ref_name]]} continue
+        if {[string match ICG* [get_property $cell ref_name]] && [get_property $load name] ne "CLK"} continue
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ni {"" NULL}} { lappend frontier $next }
+      }
+    }
+    return $nets
+  }
+
+  # Slews come in the SDC's unit (ps).
+  proc worst_load_slew {net} {
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+  }
+
+  # One size up within the allowed buffers, keeping the Vt flavour.
+  proc larger {master} {
+    variable allowed
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.+)$} $master -> size vt]} { return "" }
+    foreach candidate $allowed {
+      scan [string range $candidate 4 end] %d strength
+      scan [string range $size 4 end] %d current
+      if {$strength > $current} {
+        return ${candidate}_ASAP7_75t_$vt
+      }
+    }
+    return ""
+  }
+
+  proc repair {limit_ps label} {
+    set resized 0
+    set left {}
+    foreach net [clock_nets] {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} continue
+      set cell [get_cells -of_objects $driver]
+      while {[worst_load_slew $net] > $limit_ps} {
+        set master [get_property $cell ref_name]
+        set bigger [larger $master]
+        if {$bigger eq ""} {
+          lappend left [format "%s (%s) %.1f ps" [get_full_name $net] $master [worst_load_slew $net]]
+          break
+        }
+        replace_cell $cell $bigger
+        incr resized
+      }
+    }
+    utl::info FLW 987 [format "%s: %d clock drivers sized up for %.0f ps of slew at SS, %d nets left over" \
+      $label $resized $limit_ps [llength $left]]
+    foreach line $left {
+      utl::warn FLW 988 "clock slew over $limit_ps ps at SS: $line"
+    }
+    return [list "$label: $resized clock drivers sized up, [llength $left] clock nets over $limit_ps ps at SS"]
+  }
+}
