@@ -14,3 +14,7 @@ brc_way_signoff_2,brc_way,d639fc1,signoff,11.3,0.0,3.7,0,0,3440.3,26655,"SIGNOFF
 brc_top_signoff_2,brc_top,ec45885,signoff,9.1,0.0,-11.2,0,0,5982.0,45241,"SIGNOFF FAIL: hold, port skew, slew, VDD IR 8.6%, lockup latches in equivalence; DRC and LVS pass; recorded"
 brc_top_route_2,brc_top,efdb1e7,views,13.9,0.0,-19.5,0,0,6049.9,42575,"lockups in RTL, tree balance, HB hold cells; hold misses at FF on one late leaf (u_miss/return_key); two tie cells removed by the edge-strip step, so the netlist is wrong in function (fixed in b5a6dc1, rebuild needed); 1 Vt swap by the ECO"
 brc_top_signoff_3,brc_top,8c27ef1,signoff,13.9,0.0,-19.5,0,0,6061.1,42575,"SIGNOFF FAIL: two tie cells removed by the edge-strip step (structure, equiv, rtl, power, ir), FF hold on one leaf, TT clock slew, control mutants, levels; port skew, slew, DRC and LVS pass; recorded"
+brc_way_eco_2,brc_way,7c81e38,views,11.3,0.0,3.8,0,0,3440.3,26655,"clean rebuild on a new machine at 8 threads, flow of e2e4f8a; same figures and 21 Vt swaps as brc_way_eco_1"
+brc_way_signoff_3,brc_way,e9a77ce,signoff,11.3,0.0,3.7,0,0,3440.3,26655,"SIGNOFF FAIL: mutants 25 of 30 against 26 (error injection and group drop survivors); recorded"
+brc_way_signoff_4,brc_way,72c1d97,signoff,11.3,0.0,3.7,0,0,3440.3,26655,"SIGNOFF PASS recorded; mutants 29 of 30 and 19 of 20 with the ecc run's exact counts; clock trunk rule 421 open"
+brc_top_route_3,brc_top,3f01b62,views,27.6,0.0,-0.8,0,0,6153.3,43524,"new machine, 12 threads; clock drivers sized for slew, 28 ps hold uncertainty on the balance step's 106 changed leaf pins; FF hold -0.8 ps on one endpoint; 0 Vt swaps; clock trunk rule 1263"
