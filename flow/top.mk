@@ -207,10 +207,10 @@ top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_FINAL_OUTPUTS),$(TOP_FINAL_TARGETS),$(TOP_DONT_USE))
 
 # TIMING ECO
-# As in the partition: Vt swaps on the routed database. Hold misses left on
-# the extracted wires then get buffers that are placed and routed on the
-# routed database (flow/common/eco_hold.tcl). The stock final stage runs in
-# the eco variant, whose database is the top's final one.
+# As in the partition: Vt swaps on the routed database, then a list of the
+# hold endpoints left under the margin on the extracted wires
+# (flow/common/eco_hold.tcl). The stock final stage runs in the eco variant,
+# whose database is the top's final one.
 TOP_ECO_CONFIG = +DESIGN_CONFIG=$(TOP_ROOT)/flow/brc_top/eco.mk
 TOP_ECO_TARGETS = $(call TOP_RUN,../common/eco_timing.tcl,5_4_eco)$(TOP_ECO_CONFIG) \
                   $(call TOP_RUN,../common/eco_hold.tcl,5_5_eco_hold)$(TOP_ECO_CONFIG) \
