@@ -95,6 +95,11 @@ puts $out "\nWorst hold paths into and out of the partitions"
 close $out
 report_checks -path_delay min -through $boundary -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout slew cap} >> $report_file
+set out [open $report_file a]
+puts $out "\nWorst hold paths anywhere"
+close $out
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout slew cap} >> $report_file
 
 foreach line $lines {
   puts "flat_timing: $line"
