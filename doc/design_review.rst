@@ -10,9 +10,9 @@ fixed plan gave S1 to S4.
 
 Bench runs are named by their `+test=` argument, model tests live in
 model/test_*.py, Murphi models in model/murphi/, and flow runs are recorded in
-runs/. At this stage the model tests pass (`make test-model`). No bench
-run, flow run or sign-off run has been made yet, and the Murphi results are kept
-in the model-checking note.
+runs/. The Murphi results are kept in the model-checking note. The latest
+whole sign-off runs are brc_way_signoff_4 (SIGNOFF PASS) and brc_top_signoff_4
+(SIGNOFF FAIL on the misses listed in rows F1, F2 and F6).
 
 First review
 ------------
@@ -198,9 +198,9 @@ Second review
        the ~560 inputs without hold buffers, but the 5% early and late derates on
        about 680 ps of latency ask 60 to 100 ps of input hold at SS, which the
        flow repairs with hold buffers (brc_top_route_2).
-     - Whole sign-off runs brc_way_signoff_2 (port budgets and skew pass) and
-       brc_top_signoff_1: the top's port budgets pass, but port-register skew
-       at the west inputs is 118 ps against 47.6 ps (open, row F2).
+     - Whole sign-off runs brc_way_signoff_4 (port budgets and skew pass) and
+       brc_top_signoff_4: the top's port budgets pass, and port-register skew
+       is 48.3 ps at SS against 47.6 ps (open, row F2).
    * - S3
      - `rst_n` asserted asynchronously reaches synchronous reset inputs and live
        outputs (`ft_req_valid`, `res_valid`) at a random point in the cycle.
@@ -208,17 +208,17 @@ Second review
      - Two further plain `clk` flops follow the two-flop synchroniser, so both
        edges of the internal reset are synchronous.
      - Bench `+test=core_reset` and `+test=both_resets` pass at d639fc1. The
-       sign-off crossing check passes at both levels (brc_way_signoff_2,
-       brc_top_signoff_2).
+       sign-off crossing check passes at both levels (brc_way_signoff_4,
+       brc_top_signoff_4).
    * - S4
      - The top's IR-drop check had no stated power for the partitions, so the top's
        share of the drop could not be judged.
      - medium
      - Sign-off charges each hardened partition with its own whole run's power by
        default. The integration notes state the partition's power once measured.
-     - The partition's run gives 42.2 mW (brc_way_signoff_2). The top's IR check
-       (brc_top_signoff_2) charges each partition with it and finds VDD at 8.6%
-       against 2% (open, row F3).
+     - The partition's run gives 42.2 mW (brc_way_signoff_4). The top's IR check
+       charges each partition with it and passes at 1.30% for VDD
+       (brc_top_signoff_4, row F3).
 
 Faults found in the first full pass
 -----------------------------------
@@ -243,8 +243,12 @@ Faults found in the first full pass
        to 20 ps on the global routes, with the hold buffers HB1xp67 to HB4xp67
        freed. A routed ECO placed 35 buffers in brc_top_route_1 but its detailed
        route did not converge.
-     - brc_top_signoff_1 and 2, slack items; flat timing in brc_top_signoff_2;
-       brc_top_route_2 and brc_top_signoff_3.
+     - brc_top_signoff_1 to 3, slack items. In brc_top_route_3 the clock pins
+       of the leaves that the balance step changed get 20 ps more hold
+       uncertainty in that repair. brc_top_signoff_4 misses by 0.8 ps at FF
+       on one func path and by 11.5 ps on 14 shift paths behind clock gates
+       that the flow does not time in shift (open). Flat timing on run 4
+       passes across the boundary.
    * - F2
      - The west input registers (`u_ingress`) are clocked 57 ps before the mean
        register arrival at SS behind their clock gate, and the lone
@@ -254,7 +258,9 @@ Faults found in the first full pass
      - The balance step above puts the input registers' gate 30 ps before the
        mean (input hold needs the lead) and moves `c1_valid` onto the gate's
        clock net behind a chain of buffers.
-     - brc_top_signoff_1 and 2, clocks item; brc_top_signoff_3.
+     - brc_top_signoff_1 to 3, clocks item (38.8 ps in run 3).
+       brc_top_signoff_4 reads 48.3 ps at SS, since its extracted tree ran
+       39 ps faster than the global routes that set the lead (open).
    * - F3
      - The top's VDD grid drops 60 mV (8.6%) at the spine's south edge
        (269, 133 um) with every partition charged at 42 mW, while VSS passes.
@@ -266,7 +272,8 @@ Faults found in the first full pass
        stack. The sub-micron row strips at the die's west and east edges, fed by
        one M5 strap 130 um long (4% drop at the east edge), are removed after
        tap insertion.
-     - brc_top_signoff_2, ir item; brc_top_signoff_3.
+     - brc_top_signoff_2, ir item (8.6%); brc_top_signoff_4 passes at 1.30%
+       (VDD) and 1.28% (VSS).
    * - F4
      - The lockup latches that the flow adds in front of each partition's
        scan_in still pass data with scan_en at 0, so the partitions' scan inputs
@@ -276,5 +283,22 @@ Faults found in the first full pass
        with `scan_en`), so equivalence pairs them, and in function they and the
        partitions' scan inputs hold 0. The scan stitch only places the top's
        segment in front of the way-0 latches.
-     - brc_top_signoff_1 and 2, equiv and rtl items; brc_top_signoff_3.
-
+     - brc_top_signoff_1 and 2, equiv and rtl items; brc_top_signoff_4
+       passes both (6,823 and 6,888 registers).
+   * - F5
+     - The step that removes the sub-micron row strips at the die's edges also
+       removed the two tie cells standing at the core's corner, which left
+       `ins_op[1]` and one more tied net undriven in brc_top_route_2.
+     - high
+     - The step removes only tap and end-cap cells (b5a6dc1).
+     - brc_top_signoff_3 (structure, equiv, rtl and power fail);
+       brc_top_signoff_4 passes all four.
+   * - F6
+     - The top's clock slew limit (60 ps at TT) is not timed by the flow, which
+       runs SS and FF only, and one leaf reached 70.5 ps.
+     - medium
+     - Clock drivers are sized up where clock pins see over 75 ps at SS
+       (flow/brc_top/clock_slew.tcl). Leaves whose slew comes from the wire
+       need a split or a repeater, which the step does not do yet.
+     - brc_top_signoff_3 (70.5 ps, 6 pins); brc_top_signoff_4 (74.8 ps, 8 pins
+       on the issue write gate's leaf, open).

@@ -18,3 +18,4 @@ brc_way_eco_2,brc_way,7c81e38,views,11.3,0.0,3.8,0,0,3440.3,26655,"clean rebuild
 brc_way_signoff_3,brc_way,e9a77ce,signoff,11.3,0.0,3.7,0,0,3440.3,26655,"SIGNOFF FAIL: mutants 25 of 30 against 26 (error injection and group drop survivors); recorded"
 brc_way_signoff_4,brc_way,72c1d97,signoff,11.3,0.0,3.7,0,0,3440.3,26655,"SIGNOFF PASS recorded; mutants 29 of 30 and 19 of 20 with the ecc run's exact counts; clock trunk rule 421 open"
 brc_top_route_3,brc_top,3f01b62,views,27.6,0.0,-0.8,0,0,6153.3,43524,"new machine, 12 threads; clock drivers sized for slew, 28 ps hold uncertainty on the balance step's 106 changed leaf pins; FF hold -0.8 ps on one endpoint; 0 Vt swaps; clock trunk rule 1263"
+brc_top_signoff_4,brc_top,72c1d97,signoff,27.6,0.0,-11.5,0,0,6164.6,43524,"SIGNOFF FAIL: stale pending rows (structure, equiv, rtl, power, ir, levels now pass), data slew 2 pins, hold -0.8 ps func FF and -11.5 ps shift FF, port skew 48.3 ps at SS, clock slew 74.8 ps at TT; IR 1.30%; mutants 30/30, 20/20; DRC and LVS pass; recorded"

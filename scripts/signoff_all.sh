@@ -3,6 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
+# The flows repeat exactly only at their own thread counts.
+way_threads=8
+top_threads=12
 mkdir -p build/signoff_all
 passed=0
 failed=0
@@ -32,14 +35,14 @@ signoff_level() {
 }
 
 # PARTITION
-step way_build make way-views NUM_CORES="$threads"
+step way_build make way-views NUM_CORES="$way_threads"
 step way_signoff signoff_level brc_way
 step way_rules make rules-count LEVEL=brc_way ODB=build/brc_way/results/asap7/brc_way/eco/6_final.odb
 step way_scan make scan-shift-way
 step way_targets make check-targets-way
 
 # TOP
-step top_build make top-views NUM_CORES="$threads"
+step top_build make top-views NUM_CORES="$top_threads"
 step top_signoff signoff_level brc_top
 step top_rules make rules-count LEVEL=brc_top ODB=build/brc_top/results/asap7/brc_top/eco/6_final.odb
 step top_scan make scan-shift-top

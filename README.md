@@ -8,24 +8,21 @@ downstream forwarding table and installed into an 8-way skewed-associative table
 of 4,096 entries without stopping lookups. It is built on ASAP7 at 1.05 GHz as
 eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
-![Routed top with the eight way partitions (run brc_top_route_2)](runs/brc_top_route.png)
+![Routed top with the eight way partitions (run brc_top_route_3)](runs/brc_top_route.png)
 
 **The design is not signed off.** Both levels are built at full size to GDS
-on the planned floorplan (eight ways, 48 SRAMs, die 720 x 360 um), and each
-has had whole `signoff` runs. The partition's run gives SIGNOFF PASS. The top
-was rebuilt (run brc_top_route_2) with the lockup latches in the RTL, a clock
-tree balanced after it is built, hold buffer cells and the supply fixes for
-the VDD drop. Its sign-off run (brc_top_signoff_3) fails. The floorplan step
-that removed the edge-strip rows also removed two tie cells, so that database
-is wrong in function: equivalence fails, and the workload on the final netlist,
-which power and IR drop need, fails too. Hold misses by 19.5 ps at FF on one
-late clock leaf, six leaf clock pins exceed the 60 ps slew limit at TT, and the
-control-logic mutants stay at 12 of 20. The sign-off of the partition must be
-repeated, because its record hashed the top's RTL. Port-register skew, slew,
-DRC, LVS and the partitions' scan-input equivalence now pass. The step is fixed (commit
-b5a6dc1) and the top must be rebuilt from its floorplan. The clock trunk rule
-is not met at either level. The trial synthesis (runs/trial_synthesis.rst)
-keeps eight ways. Open items are listed below and in `signoff/pending`.
+on the planned floorplan (eight ways, 48 SRAMs, die 720 x 360 um) and have had
+whole `signoff` runs. The partition gives SIGNOFF PASS (brc_way_signoff_4).
+The top (brc_top_route_3, sign-off run brc_top_signoff_4) now passes
+equivalence with the RTL and the synthesised netlist, structure, power, IR
+drop (1.30%), DRC, LVS, gate-level simulation, coverage and mutants, but
+fails on three groups of small misses that each need a buffer in the routed
+database: hold at FF (-0.8 ps on one func path, -11.5 ps on 14 shift paths
+that the flow does not time), the port-register skew at SS (48.3 ps against
+47.6 ps), clock slew at TT on one leaf (74.8 ps against 60 ps) and data slew
+on two pins. The clock trunk layer rule is not met at either level. The trial
+synthesis (runs/trial_synthesis.rst) keeps eight ways. Open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,25 +35,25 @@ sign-off SDCs, on extracted parasitics.
 | latency | at most 12 cycles | 10 | bench `test=workload`, d639fc1 |
 | way setup, placed (ideal clocks) | within 5% of 952 ps | +43.5 ps | brc_way_place_1, c9092f1 |
 | top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 |
-| way setup / hold, routed | 0 / 0 | +11.3 ps / +3.8 ps | brc_way_eco_1, 1807336 |
-| top setup / hold, routed | 0 / 0 | +13.9 ps / +4.3 ps at SS, -19.5 ps at FF (missed) | brc_top_route_2 (flow's final report), efdb1e7 |
-| top port-register skew | 47.6 ps | 38.8 ps at SS, 34.9 ps at TT, 33.1 ps at FF | brc_top_signoff_3 |
+| way setup / hold, routed | 0 / 0 | +11.3 ps / +3.7 ps | brc_way_signoff_4, 72c1d97 |
+| top setup / hold, routed | 0 / 0 | +27.6 ps at SS / -0.8 ps at FF (1 endpoint, missed); shift hold -11.5 ps at FF (missed) | brc_top_signoff_4, 72c1d97 |
+| top port-register skew | 47.6 ps | 48.3 ps at SS (missed), 36.8 ps at TT, 29.7 ps at FF | brc_top_signoff_4 |
 | placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 |
-| routed cells, all levels | | 8 x 26,655 + 42,575 = 255,815 | brc_way_eco_1, brc_top_route_2 |
-| SLVT share | at most 35% | 0.4% way, 0.8% top | brc_way_eco_1, brc_top_route_2 |
-| partition utilisation | 53% at start | 52.9% synthesised, 55.8% routed | brc_way_place_1, brc_way_eco_1 |
-| router violations | 0 | 0 (way), 0 (top) | brc_way_route_5, brc_top_route_2 |
-| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_1, brc_top_signoff_3 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,434, 0, 0 (top, missed) | brc_way_clock_rule_1, brc_top_route_2 |
-| static IR drop, way | 1% | 0.50% (VSS), estimate: SRAMs at 3 mW | brc_way_signoff_2 |
-| static IR drop, top | 2% | not judged: the workload fails on the final netlist (VDD 8.6% in brc_top_signoff_2) | brc_top_signoff_3 |
-| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | bench of d639fc1 |
-| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 12 of 20 (control missed) | brc_top_signoff_3, bench of 8c27ef1 |
-| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 98.4 / 95.9% | bench of d639fc1 |
-| scan shift, every chain | pass | way 8 of 8, top 9 of 9 (30,979 stages) | `make scan-shift-way`, `scan-shift-top` on brc_top_route_2 |
-| four-state run after reset | no unknown control output | pass, 1,834 cycles | `make fourstate`, 1807336 |
-| whole sign-off, both levels | SIGNOFF PASS | PASS (way), FAIL (top) | brc_way_signoff_2, brc_top_signoff_3 |
-| flat timing, func at SS | 0 | setup +5.6 ps, hold -11.2 ps (missed) | `make flat-timing`, brc_top_signoff_2 |
+| routed cells, all levels | | 8 x 26,655 + 43,524 = 256,764 | brc_way_eco_2, brc_top_route_3 |
+| SLVT share | at most 35% | 0.44% way, 0.66% top | `make check-targets-way`, `check-targets-top` on brc_way_eco_2, brc_top_route_3 |
+| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, `make check-targets-way` on brc_way_eco_2 |
+| router violations | 0 | 0 (way), 0 (top) | brc_way_eco_2, brc_top_route_3 |
+| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_4, brc_top_signoff_4 |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,263, 0, 0 (top, missed) | `make rules-count` on brc_way_eco_2, brc_top_route_3 |
+| static IR drop, way | 1% | 0.50% (VSS), estimate: SRAMs at 3 mW | brc_way_signoff_4 |
+| static IR drop, top | 2% | 1.30% (VDD), 1.28% (VSS) | brc_top_signoff_4 |
+| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_4 |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_4 |
+| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 98.4 / 95.9% | brc_way_signoff_4, brc_top_signoff_4 |
+| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages) | `make scan-shift-way`, `scan-shift-top` on brc_way_eco_2, brc_top_route_3 |
+| four-state run after reset | no unknown control output | pass, 1,834 cycles | `make fourstate`, 72c1d97 |
+| whole sign-off, both levels | SIGNOFF PASS | PASS (way), FAIL (top) | brc_way_signoff_4, brc_top_signoff_4 |
+| flat timing | 0 | func setup +11.3 ps at SS; hold +9.6 ps at SS, -10.7 ps at FF on the `ft_rsp_fbm` inputs (missed); across the boundary setup +30.8 ps, hold +9.6 ps | `make flat-timing` on brc_top_signoff_4 |
 
 Figures that rest on the SRAM's typical-only timing view or on the
 partitions' Liberty views are estimates.
@@ -93,7 +90,9 @@ with its floorplan check and `signoff run --early`, and the top's synthesis with
 `make signoff` rebuilds both levels to GDS, runs `signoff` on each and then
 the project's own checks: the three rule counts, the scan shift simulation of
 every chain, the four-state run, SLVT share, utilisation, the IR-drop sum and
-flat timing. It takes hours and runs outside CI. `make handoff` builds the
+flat timing. It takes hours and runs outside CI. The partition's flow runs at 8 threads and
+the top's at 12, the counts at which their runs were recorded, since a run repeats exactly
+only at a fixed thread count. `make handoff` builds the
 hand-off views of both levels (LEF, Liberty per corner, netlist, SPEF, SDC,
 GDS) in `build/brc_way/handoff` and `build/brc_top/handoff`. Other targets:
 `make model` (Murphi, outside CI), `make way-place`, `make way-eco`,
@@ -102,21 +101,25 @@ GDS) in `build/brc_way/handoff` and `build/brc_top/handoff`. Other targets:
 
 ## Open items
 
-- The routed top of run brc_top_route_2 lacks two tie cells that the
-  edge-strip step removed (fixed in b5a6dc1). The top is being rebuilt from its
-  floorplan; equivalence, the final-netlist workload, power and IR drop wait on
-  that rebuild.
-- Top hold: 31 endpoints at FF miss by up to 19.5 ps in func, all on the
-  `u_miss/return_key` leaf, which extraction made about 30 ps later than the
-  global routes did. Shift hold passes.
-- Top clock slew: six leaf clock pins at 70 ps at TT against 60 ps.
-- The `rtl` check still reads `u_miss.u_installer.ins_way[1]` undecided in
-  brc_top_signoff_2; run 3's rtl result is dominated by the tie-cell defect.
-- Top VDD IR drop: the cause found in brc_top_signoff_2 (a rail without vias
-  at the spine's south edge) is fixed in the flow but not yet judged.
-- The clock trunk layer rule is not met (421 in the way, 1,434 at the top);
+- Top hold: one func path at FF misses by 0.8 ps (every cell LVT), and 14
+  shift paths into the register file's counters miss by up to 11.5 ps at FF.
+  The flow does not time the shift paths behind clock gates whose SE is held,
+  so the shift hold repair must time them through the gates.
+- Top port-register skew at SS: 48.3 ps against 47.6 ps. The extracted tree
+  ran 39 ps faster than its global routes, so the ingress gate's 30 ps lead
+  should be set from the extracted mean or made smaller.
+- Top clock slew at TT: the leaf behind the issue write gate reads 74.8 ps
+  against 60 ps. The clock slew step sizes drivers only and needs to split
+  such leaves or add a repeater on long clock wires.
+- Top data slew: two pins in `u_issue` over 320 ps.
+- A routed hold ECO is not available: on a routed database the detailed
+  router routes every net again (runs/brc_top_route_3.rst), so these fixes
+  wait for the next layout run.
+- Flat timing reads -10.7 ps of hold at FF on the `ft_rsp_fbm` inputs, which
+  the top's sign-off passes; the difference in the input reference is not
+  yet explained.
+- The clock trunk layer rule is not met (421 in the way, 1,263 at the top);
   the cause is in record brc_way_clock_rule_1.
-- Mutants at the top: 12 of 20 in control logic against 14. The survivors are
-  age logic of entries that the table run does not reach in its time budget.
+- The bench takes 42 to 55 s against the 40 s that sign-off notes as slow.
 - The top's flow SDC gives the scan ports, `scan_en`, `test_mode` and the
   `rst_n` bypass ten-cycle multicycles; the reasons are written in the file.
