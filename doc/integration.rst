@@ -54,12 +54,13 @@ both     10 ns     mode `shift`, with `scan_en` and `test_mode` high
 
 The port budgets above count from the mean clock arrival at the block's
 registers, not from the `clk` pin. The block's insertion delay, from its `clk` pin
-to that mean arrival, is 621 ps at SS and 373 ps at FF in the first routed top
-(run brc_top_route_1), with the partitions' registers at 272 to 337 ps plus about
-302 ps inside each partition at SS. The chip should clock the registers that face these
-ports at the same mean arrival, or charge the difference to its own side of the
-budget. The block's port registers stay within sign-off's port-skew window of the
-mean.
+to that mean arrival, is 629 ps at SS and 379 ps at FF in run brc_top_route_3,
+with the partitions' `clk` pins at 263 to 307 ps plus about 302 ps inside each
+partition at SS. The chip should clock the registers that face these ports at
+the same mean arrival, or charge the difference to its own side of the budget.
+The block's port registers must stay within sign-off's port-skew window of the
+mean; in brc_top_signoff_4 the ingress registers lead it by 48.3 ps at SS,
+0.7 ps over the window.
 
 Inputs carry a minimum delay of 0 from the same reference. The chip must
 therefore hold each input until the block's mean clock arrival. A chip register
@@ -126,11 +127,12 @@ corner's 0.7 V these are 14 mV and 7 mV.
 item                       figure               state
 =========================  ===================  ==============================
 SRAM power                 3 mW each, 144 mW    assumed for IR analysis
-partition power            one partition's own  42.2 mW, brc_way_signoff_2
+partition power            one partition's own  42.2 mW, brc_way_signoff_4
                            sign-off run         (estimate: SRAM at 3 mW)
-block power                workload run         brc_top_signoff_2
-IR drop, partition         7 mV limit           0.50% on VSS, brc_way_signoff_2
-IR drop, top               14 mV limit          VDD 8.6%, missed (brc_top_signoff_2)
+block power                workload run         359.2 mW at TT, brc_top_signoff_4
+IR drop, partition         7 mV limit           0.50% on VSS, brc_way_signoff_4
+IR drop, top               14 mV limit          1.30% on VDD (9.1 mV),
+                                                brc_top_signoff_4
 =========================  ===================  ==============================
 
 At the top, sign-off charges each partition with the power of its own whole run,
