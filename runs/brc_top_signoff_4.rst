@@ -90,4 +90,9 @@ flat netlist; that has not been confirmed.
 
 The own checks on this database: scan shift passes all 9 chains (30,979
 stages), SLVT share 0.66%, rule counts clock trunk 1,263, padding 0 and M7
-reserve 0 (the trunk rule fails).
+reserve 0 (the trunk rule fails). The IR-drop sum of the two levels could
+not read this run, whose ir item carries the stale pending row, so the power
+and ir items were run again alone (``signoff run signoff/brc_top.toml --only
+lock,design,power,ir``, same database, pending rows corrected): VDD 1.30% and
+VSS 1.28% again, and ``make check-targets-top`` on that run gives VDD 0.45% +
+1.30% = 1.75% and VSS 0.50% + 1.28% = 1.78% against 3%.

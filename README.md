@@ -47,6 +47,7 @@ sign-off SDCs, on extracted parasitics.
 | clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,263, 0, 0 (top, missed) | `make rules-count` on brc_way_eco_2, brc_top_route_3 |
 | static IR drop, way | 1% | 0.50% (VSS), estimate: SRAMs at 3 mW | brc_way_signoff_4 |
 | static IR drop, top | 2% | 1.30% (VDD), 1.28% (VSS) | brc_top_signoff_4 |
+| static IR drop, both levels | 3% | VDD 1.75%, VSS 1.78% | `make check-targets-top` on `signoff run --only lock,design,power,ir` after brc_top_signoff_4 |
 | mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_4 |
 | mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_4 |
 | coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 98.4 / 95.9% | brc_way_signoff_4, brc_top_signoff_4 |
