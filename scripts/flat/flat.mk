@@ -2,7 +2,8 @@ FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 .PHONY: flat-timing test-flat-timing
 
-# Both levels' sign-off runs must have written their layout and parasitics.
+# Both levels' sign-off runs must have written their layout and parasitics,
+# and the top's run its timing record for each mode and corner.
 flat-timing:
 	bash $(FLAT_ROOT)/scripts/flat/run.sh
 

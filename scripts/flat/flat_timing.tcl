@@ -12,7 +12,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_WAY_NETLIST FLAT_WAY_SPEF FLAT_SDC} {
+foreach name {FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_WAY_NETLIST FLAT_WAY_SPEF FLAT_SDC FLAT_TOP_RECORD} {
   foreach file $::env($name) {
     if {![file readable $file]} {
       fail "$name: $file is missing"
@@ -41,10 +41,63 @@ foreach partition $partitions {
   read_spef -path $partition $::env(FLAT_WAY_SPEF)
 }
 
+# CLOCK REFERENCE
+# The top's sign-off times the partitions by their Liberty views, so its mean
+# clock arrival covers the top's own registers only. Here the partitions'
+# flops and SRAMs, which are clocked earlier, would join that mean and move the
+# port budgets' reference. The SDC's at_mean_arrival is therefore answered with
+# the register that the top's sign-off chose for the same mode and corner.
+set record $::env(FLAT_TOP_RECORD)
+set references {}
+set channel [open $record]
+while {[gets $channel line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "reference"} continue
+  lassign $fields -> clock pin figure
+  if {[dict exists $references $clock] && [lindex [dict get $references $clock] 0] ne $pin} {
+    fail "$record gives $clock two reference pins"
+  }
+  dict set references $clock [list $pin [expr {$figure * 1e-9}]]
+}
+close $channel
+if {![dict exists $references clk]} {
+  fail "$record holds no reference for clk"
+}
+
+proc signoff_reference {clock} {
+  if {![dict exists $::references $clock]} {
+    fail "the top's sign-off recorded no reference for $clock"
+  }
+  set name [lindex [dict get $::references $clock] 0]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    fail "reference pin $name is not in the flat netlist"
+  }
+  dict set ::referenced $clock $pin
+  return [list -clock $clock -reference_pin $pin]
+}
+
+# The SDC sources the sign-off helper, which defines at_mean_arrival afresh,
+# so the replacement is made each time a source command returns.
+proc use_signoff_reference {args} {
+  if {[info procs ::at_mean_arrival] ne ""} {
+    rename ::at_mean_arrival {}
+    interp alias {} ::at_mean_arrival {} signoff_reference
+  }
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set referenced {}
+trace add execution source leave use_signoff_reference
+if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+  fail "read_sdc: $message"
+}
+trace remove execution source leave use_signoff_reference
 set_propagated_clock [all_clocks]
+if {![dict exists $referenced clk]} {
+  fail "the SDC never asked for the clk reference"
+}
 
 # Every driver with a load must carry parasitics. The tree builder's dummy
 # loads drive nothing and are left out.
@@ -76,16 +129,35 @@ set lines {}
 foreach {side label} {max setup min hold} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
-  lappend lines [format "%s %s at %s: wns %.1f ps, tns %.1f ps" $mode $label $corner \
-    [sta::time_sta_ui $worst] [sta::time_sta_ui $total]]
+  lappend lines [format "%s %s at %s: wns %.1f ps, tns %.1f ps, failing endpoints %d" $mode $label $corner \
+    [sta::time_sta_ui $worst] [sta::time_sta_ui $total] [sta::endpoint_violation_count $side]]
   set wns($side) [sta::time_sta_ui $worst]
 }
+
+# Reference as recorded and as timed here
+# A gap of more than 1 ps means that the flat netlist does not clock the top's
+# registers as its sign-off run did.
+set mismatch {}
+dict for {clock pin} $referenced {
+  set recorded [lindex [dict get $references $clock] 1]
+  set arrival [lindex [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock] 1]
+  lappend lines [format "%s budgets count from %s, %.1f ps here, %.1f ps in the top's sign-off (%s)" $clock \
+    [get_full_name $pin] [sta::time_sta_ui $arrival] [sta::time_sta_ui $recorded] $record]
+  if {abs($arrival - $recorded) > 1e-12} {
+    lappend mismatch $clock
+  }
+}
+lappend lines [format "mean clk arrival at every register of the flat netlist: %.1f ps (not used)" \
+  [mean_clock_arrival clk]]
 
 # PATHS ACROSS THE PARTITION BOUNDARY
 set boundary [get_pins -of_objects [get_cells $partitions] -filter "direction!=internal"]
 set out [open $report_file w]
 puts $out [join $lines \n]
 puts $out "unannotated drivers with loads: $unannotated"
+foreach lib $::env(FLAT_LIBS) {
+  puts $out "liberty: $lib"
+}
 puts $out "\nWorst setup paths into and out of the partitions"
 close $out
 report_checks -path_delay max -through $boundary -group_path_count 5 -endpoint_path_count 1 \
@@ -103,6 +175,9 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 \
 
 foreach line $lines {
   puts "flat_timing: $line"
+}
+if {[llength $mismatch]} {
+  fail "the reference of $mismatch arrives more than 1 ps away from the top's sign-off"
 }
 if {$unannotated > 0} {
   fail "$unannotated loaded drivers without parasitics"

@@ -18,6 +18,7 @@ run_one() {
     FLAT_TOP_NETLIST=$top_run/layout/final.v FLAT_TOP_SPEF=$top_run/parasitics/$kit.spef \
     FLAT_WAY_NETLIST=$way_run/layout/final.v FLAT_WAY_SPEF=$way_run/parasitics/$kit.spef \
     FLAT_SDC=${FLAT_SDC_DIR:-constraints}/brc_top.$mode.sdc \
+    FLAT_TOP_RECORD=$top_run/timing/$mode/$kit/sta.tsv \
     sta -no_splash -threads 1 -exit scripts/flat/flat_timing.tcl >"$out/flat_${mode}_${corner}.log" 2>&1
 }
 
@@ -28,7 +29,18 @@ for corner in slow fast; do
     slow) kit=SS ;;
     fast) kit=FF ;;
   esac
-  libs=$(ls "$libs_dir"/asap7sc7p5t_*_{LVT,SLVT}_${kit}_nldm_*.lib* 2>/dev/null | tr '\n' ' ')
+  # The top's sign-off times with its own copies of the flop libraries, in
+  # which the clock gates' falling-edge arc has no condition. With the kit's
+  # files a gate held open, as in shift, passes no rising edge, and every
+  # register behind it drops out of timing.
+  libs=""
+  for lib in "$libs_dir"/asap7sc7p5t_*_{LVT,SLVT}_${kit}_nldm_*.lib*; do
+    mended=$top_run/liberty$(dirname "$(realpath "$lib")")/$(basename "$lib")
+    if [ -f "$mended" ]; then
+      lib=$mended
+    fi
+    libs="$libs $lib"
+  done
   libs="$libs $libs_dir/fakeram_256x128.lib"
   for mode in func shift; do
     run_one $mode $corner $kit "$libs" &
