@@ -302,3 +302,196 @@ Faults found in the first full pass
        need a split or a repeater, which the step does not do yet.
      - brc_top_signoff_3 (70.5 ps, 6 pins); brc_top_signoff_4 (74.8 ps, 8 pins
        on the issue write gate's leaf, open).
+
+Collisions at the ports
+-----------------------
+
+The interface note states the outcome wherever two requests meet on one entry,
+register or link. The table lists those cases with the outcome as stated there, in
+short, and the bench run that exercises each. Edges are named as in the interface
+note: T for a lookup, P and Q for the slots of an install's PROBE and WRITE, R and X
+for link transfers, S for the `pclk` edge at which the APB slave takes a transfer, A
+for the core's APB access, L and E for the core reset and PL and PE for the APB
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 37 30
+
+   * - id
+     - case
+     - outcome
+     - covered by
+   * - C1
+     - Lookup after an install's WRITE, same key.
+     - Hits with the new mask from the lookup sampled at Q + 1. With no lookups the
+       WRITE takes the slot of R + 14.
+     - Bench `+test=basic`, with a parked key, one idle slot for the PROBE, 19
+       lookups, one idle slot for the WRITE, then lookups that must hit.
+   * - C2
+     - Lookup of the key sampled before the WRITE, its miss handled later.
+     - Misses and merges, since its miss meets the queue by Q + 9 and the key leaves
+       at Q + 10. It is never queued again.
+     - Bench `+test=basic`, the 19 lookups before the WRITE (must miss, MERGES
+       checked).
+   * - C3
+     - Lookup and WRITE on one entry, different keys.
+     - Old entry whole when T < Q, new entry whole when T > Q.
+     - Not covered yet.
+   * - C4
+     - Two misses of one key, also with the queue full.
+     - The first is queued, later ones merge, and a merge goes ahead of a drop.
+     - Bench `+test=queue` (consecutive misses of one new key, merges on a full
+       queue).
+   * - C5
+     - CTRL.FILL against misses and queued keys.
+     - FILL after edge T + 9 decides. A miss with FILL = 0 is neither queued nor
+       counted in MERGES or DROPS. Queued keys still install. A CTRL write always
+       loads FILL, 0x3 flushes and keeps filling.
+     - Bench `+test=queue` (misses with FILL = 0 are not queued). A FILL change in
+       flight, keys queued before FILL is cleared and a flush written as 0x2 are not
+       covered yet.
+   * - C6
+     - Hit's age update and a WRITE's ageing on one entry.
+     - Applied at T + 6 and Q + 4, and the WRITE's update wins at one edge.
+     - Not covered yet.
+   * - C7
+     - Two installs to one set.
+     - The next PROBE comes at least 11 slots after the previous WRITE and sees it.
+     - Bench `+test=table`, eight alias keys of one set installed one after another,
+       which must all hit.
+   * - C8
+     - Install against a flush.
+     - A WRITE in slot Q ≤ A - 1 is made, hit from Q + 1 to A - 1 and then cleared.
+       It counts in INSTALLS only if Q ≤ A - 10. No op of an abandoned key takes a
+       slot from A on.
+     - Bench `+test=flush` (R3, the flush stepped over the install). The INSTALLS
+       boundary at A - 10 is not covered yet.
+   * - C9
+     - Lookups against the flush slot.
+     - Up to A - 1 the old table, from A on the flushed one.
+     - Bench `+test=flush` (M7, a present key in every slot across a flush).
+   * - C10
+     - Flush against the APB write that requests it.
+     - A is the third, or fourth, `clk` edge after the slave takes the write. The
+       write completes more than three `pclk` cycles after A.
+     - Bench `+test=flush` (lookups after the write completes must miss). The edge A
+       against the access phase is not covered yet.
+   * - C11
+     - Flush against misses in flight.
+     - Misses of lookups sampled from A - 9 to A are discarded and not counted in
+       MERGES or DROPS.
+     - Not covered yet.
+   * - C12
+     - Flush and a presented link request.
+     - The request stays until accepted, and its response is dropped and counted.
+     - Bench `+test=link` (R4).
+   * - C13
+     - Flush and the live request's response.
+     - Dropped and counted when accepted at A or later, used when accepted up to
+       A - 1.
+     - Not covered yet.
+   * - C14
+     - Tag timeout and a late response.
+     - Retry after X + 130 at the earliest under the next free tag. A late answer is
+       dropped and counted unless its tag is live again.
+     - Not covered yet.
+   * - C15
+     - Core reset and a presented link request.
+     - Transfers up to L4, `ft_req_valid` low after L4, an accepted request's answer
+       dropped after the reset.
+     - Bench `+test=core_reset` (R5, and the bench's rule on `ft_req_valid` after
+       L4), `+test=both_resets` (random ready).
+   * - C16
+     - Core reset and link responses.
+     - `ft_rsp_ready` low after L4 to after E4. Responses from E5 on are dropped and
+       counted. The table answers pre-reset requests by E132.
+     - Bench `+test=core_reset` (R5, a held answer delivered during and after the
+       reset).
+   * - C17
+     - Core reset and lookups in flight.
+     - Results up to the lookup sampled at L1 - 6, none for L1 - 5 to L4, lookups
+       from L5 to E4 ignored.
+     - Bench `+test=core_reset` (results in flight may be lost). The exact edges are
+       not covered yet.
+   * - C18
+     - Reset release and the first lookup.
+     - First lookup accepted at E5, at E1 in test mode.
+     - Bench `+test=core_reset` (lookups at E4 and E5). Test mode is not covered
+       yet.
+   * - C19
+     - APB transfer and core reset.
+     - Refused when S - 3 falls after L5 and not after E5. Otherwise made once, at A
+       ≤ L4 or at E5.
+     - Bench `+test=core_reset` (a write raised before the reset, transfers started
+       during it, INJECT writes stepped 6 to 34 cycles into it).
+   * - C20
+     - APB reset alone while the core runs.
+     - A transfer taken up to PL2 is made once and completes only by PL3. None is
+       taken from PL3 until PE6.
+     - Bench `+test=apb_reset`.
+   * - C21
+     - APB reset release.
+     - First transfer taken at PE6, `apb_pready` low until then.
+     - Bench `+test=apb_reset` (the bench's rule on `apb_pready`, an unmapped read
+       right after the release).
+   * - C22
+     - Both resets together.
+     - A request dropped at PL3 before the core made it is never made. A request
+       still raised at E3 is made at E5.
+     - Bench `+test=both_resets`.
+   * - C23
+     - Uncorrectable entry and a later WRITE to it.
+     - The read misses in that way and counts in UNCORR, the written entry stays
+       valid.
+     - Bench `+test=ecc` (M6, the WRITE one and two slots behind a lookup).
+   * - C24
+     - Uncorrectable entry read in back-to-back slots.
+     - Invalidated at T + 6. The next two slots also read it as uncorrectable and
+       count in UNCORR.
+     - Not covered yet.
+   * - C25
+     - Uncorrectable entry in one way while another way hits.
+     - Hit from the other way, counted in UNCORR.
+     - Not covered yet.
+   * - C26
+     - Single-bit error and repeated lookups.
+     - Corrected and counted on every read, never written back.
+     - Bench `+test=ecc` (single errors, CORRECTED once per lookup).
+   * - C27
+     - INJECT write against an install WRITE, armed error against a flush.
+     - The WRITE of slot Q takes INJECT as it stands after Q. ARM clears at Q + 1,
+       also when a flush then clears the entry. An error not yet taken stays armed
+       through a flush.
+     - Bench `+test=ecc` and `+test=registers` (arming, ARM cleared by the WRITE).
+       The same-edge and flush cases are not covered yet.
+   * - C28
+     - Counter and STATUS reads against updates.
+     - A read at A includes counts up to A - 1, each counter at its fixed delay.
+       STATUS[4:0] and [6] are one edge older. STATUS[7] reads 0.
+     - Bench `+test=registers` and `+test=core_reset` (STATUS fields). The counting
+       edges are not covered yet.
+   * - C29
+     - Link back-pressure against outstanding work.
+     - The request stays until accepted, and the queue fills and drops.
+     - Bench `+test=link`, `+test=queue`.
+   * - C30
+     - Lookups in every cycle against installs, and the flush slot.
+     - No install while every slot carries a lookup. The flush slot never carries an
+       installer op.
+     - Bench `+test=basic` (19 lookups hold the WRITE off), `+test=flush` (R3).
+   * - C31
+     - Several ways hit.
+     - Lowest way's mask, and every hitting entry's age is cleared. Not reachable
+       from the ports.
+     - Not covered yet.
+   * - C32
+     - All-zero BitString.
+     - Installed with mask 0 and no request.
+     - Bench `+test=basic`.
+   * - C33
+     - PROBE reads an uncorrectable candidate.
+     - The PROBE invalidates it, and the victim choice counts it as invalid. The
+       RTL counted it as valid with its age, against the reference model, until
+       this review found it.
+     - Not covered yet.

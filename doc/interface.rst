@@ -8,7 +8,10 @@ miss. Misses are resolved against the downstream forwarding table over the link 
 the east edge and installed into the table without stopping lookups.
 
 This note gives what is seen at the ports and registers. All times are in cycles of
-the clock named, and an edge is a rising edge.
+the clock named, and an edge is a rising edge. A signal is sampled at an edge when
+the value it holds just before that edge is taken, so the lookup sampled at edge T
+is the one presented with `lkup_valid` high in the cycle before T. Where the first
+flop of a synchroniser can resolve either way, the note says which edge can move.
 
 Clocks and resets
 -----------------
@@ -31,15 +34,43 @@ synchronous to its own clock. Minimum lengths:
 - `presetn` must be low for at least 4 `pclk` cycles, which covers the APB slave's two
   synchronisers and its state machine.
 
-Let E1 be the first `clk` edge at which `rst_n` is sampled high. The internal core
-reset is released after edge E4, so the first lookup that is accepted is the one
-sampled at edge E5. The link's request side stays idle for a further 128 cycles
-(see below). After `presetn` rises, the APB slave accepts a transfer from its first
-`pclk` edge, but holds `apb_pready` low until its view of the core reset has settled,
-which takes three `pclk` edges.
+Let L1 be the first `clk` edge at which `rst_n` is sampled low, and E1 the first at
+which it is sampled high again. The core reset takes hold at L5 and is released
+after E4. Let PL1 be the first `pclk` edge at which `presetn` is sampled low, and PE1
+the first at which it is sampled high again. The APB slave's reset takes hold at PL3
+and is released after PE2. The ports see the resets at these edges:
 
-In test mode (`test_mode` = 1) the reset synchronisers are bypassed and `rst_n` and
-`presetn` act directly.
+===============================================  ====================  ====================
+event                                            mode func             test mode
+===============================================  ====================  ====================
+last lookup accepted                             L4                    L1 - 1
+last lookup that gets its result                 L1 - 6                L1 - 10
+last link transfer, either direction             L4                    L1
+core registers, counters, table and queue reset  L5                    L1
+`ft_req_valid` and `ft_rsp_ready` forced low     after L4 to after E4  after L1 to after E1
+first lookup accepted                            E5                    E1
+first link response accepted                     E5                    E2
+first link request accepted, at the earliest     E134                  E130
+STATUS[6] reads 1 in reads made at               E6 to E133            E2 to E129
+last APB transfer completed on the bus           PL3                   PL1
+first APB transfer taken by the slave            PE6                   PE4
+===============================================  ====================  ====================
+
+Lookups sampled from L1 - 5 to L4 are accepted but get no result, and lookups sampled
+from L5 to E4 are ignored. A link transfer at L4 completes at the port, and the core
+then loses it in the reset. `apb_pready` is low from PL3 until the slave completes a
+transfer taken at PE6 or later.
+
+The APB side sees the core reset three `pclk` edges late. A transfer that the slave
+takes at `pclk` edge S is refused when edge S - 3 falls after L5 and not after E5.
+Each end of that window can move by one `pclk` edge with the synchroniser.
+
+In test mode (`test_mode` = 1) every synchroniser, those of the APB handshake
+included, passes its input straight through, and the partitions take `rst_n` without
+their own reset register. Each reset then acts at the first edge of its own clock
+that samples it, which gives the test-mode column above, and the APB side sees the
+core reset one `pclk` edge late. The handshake's timing given under APB below holds
+in mode func only. The minimum lengths hold in both modes.
 
 Lookup (west)
 -------------
@@ -54,9 +85,10 @@ lkup_sd             in    sub-domain [7:0]
 lkup_handle         in    packet handle [15:0], returned with the result
 ==================  ====  ====================================================
 
-There is no backpressure. A lookup can be presented in every cycle and every lookup
-sampled while the core is out of reset gets exactly one result. Lookups presented
-while the core is in reset are ignored and get no result.
+There is no backpressure. A lookup can be presented in every cycle, and every
+accepted lookup gets exactly one result, except those that a core reset catches in
+flight (see Clocks and resets). Lookups presented while the core is in reset are
+ignored and get no result.
 
 Result (east)
 -------------
@@ -77,8 +109,12 @@ cycles that carry no lookup result, and `res_hit`, `res_nbr_mask` and `res_handl
 0 then.
 
 A lookup hits when some way holds a valid, correctable entry whose key equals the
-lookup's key. If several ways hit, the lowest way's mask is returned. The returned
-mask is the mask that was installed for the key.
+lookup's key. The returned mask is the mask that was installed for the key. An
+uncorrectable entry never hits, so a lookup can hit in one way while another way's
+candidate is uncorrectable. If several ways hit, the lowest way's mask is returned
+and every hitting entry's age is cleared. Several ways hold one key only when an
+entry is corrupted into a copy of another key beyond what SEC-DED detects, which
+error injection cannot produce.
 
 Forwarding-table link (east)
 ----------------------------
@@ -102,32 +138,34 @@ ft_rsp_tag          in    tag [3:0] of the request answered
 
 Both directions are valid/ready links. A transfer happens at an edge where valid and
 ready are both high. Once `ft_req_valid` is high, it and the request fields stay
-unchanged until the request is accepted, whatever else happens, flushes included. A
-core reset is the only exception: it drops `ft_req_valid` at the fifth `clk` edge
-after `rst_n` is sampled low.
-`ft_rsp_ready` is high whenever the core is out of reset.
+unchanged until the request is accepted, whatever else happens, flushes included.
+A core reset is the only exception, and it drops a presented request at the edge
+given in Clocks and resets. `ft_rsp_ready` is high whenever the core is out of reset.
 
-The table must answer every accepted request within 128 `clk` cycles, counted from
-the edge that accepted the request to the edge that accepts the response. Responses
-may come in any order. This bound is the link partner's longest response time and is
-part of the integration contract.
+A request accepted at edge X must be answered by a response accepted at an edge from
+X + 1 to X + 128. Responses may come in any order. This bound is the link partner's
+longest response time and is part of the integration contract.
 
-The cache never issues a tag whose earlier request is still unanswered. A tag is held
-from the edge that accepts its request until its response is accepted or 128 cycles
-have passed, whichever comes first. A response is used only if its tag belongs to the
-request that the resolver is waiting for. Any other response (a tag that is not held,
-or a tag whose request was abandoned by a flush) is accepted, dropped and counted in
-FT_UNEXPECTED.
+Tags are issued in turn, 0 to 15 and round again. A tag is held from X + 1 until the
+edge after its response is accepted, or until X + 129 when no response came. The
+resolver passes over a held tag, one tag per cycle, and waits while all 16 are held.
+A response is used only when it answers the live request, the one that the resolver
+waits for, within its bound. Any other response is accepted, dropped, counted in
+FT_UNEXP, and ends the hold of its tag. That covers a tag that is not held, a request
+abandoned by a flush or a reset, and an answer after X + 128.
 
-After a core reset, the cache issues no request during the first 128 cycles after the
-reset ends, so that any response to a request from before the reset arrives while no
-tag is held. Such responses are accepted, dropped and counted. Because
-`ft_rsp_ready` is low during the reset, the table must deliver a pending response
-within 128 cycles after the reset ends.
+If the live request has no answer by X + 128, the same bit is presented again under
+the next free tag, after edge X + 130 at the earliest, so that it can be accepted at
+X + 131. A response later than X + 128 is dropped and counted, unless its tag has
+been issued again in the meantime and is live. It is then taken as the answer to the
+new request, so the table must keep the bound.
 
-If the live request's 128 cycles pass without an answer, the same bit is requested
-again under a new tag, and a late answer is dropped and counted. A response
-presented in the cycle of a flush slot is dropped and counted, even for the live tag.
+After a core reset no request is accepted before the edge given in Clocks and
+resets (E134), so that a response to a request from before the reset finds no tag
+held. The table must deliver such a response at least two edges before that edge,
+even when its own 128 cycles end during the reset, because the cache accepts no
+response from L5 to E4. Such responses are accepted, dropped and counted. The first
+request after a reset carries tag 0.
 
 Resolution
 ----------
@@ -144,72 +182,172 @@ A key with an all-zero BitString is installed with M = 0 and no request. Because
 is always cleared, a key needs at most 256 requests. One request is outstanding at a
 time.
 
+The resolver serves queued keys oldest first. Let Z be the later of the edge at which
+a key is queued and the edge at which the key ahead of it is resolved. The key's
+first request is presented after Z + 3, and after a response accepted at R the next
+one is presented after R + 3. Both wait for the hold-off after a reset and for a free
+tag, and after a flush also for the acceptance of a request still presented from
+before it. A key is resolved at R + 3 after its last response, or at Z + 3 when its
+BitString is all zero. That edge is called D below.
+
 Install, miss queue and ordering
 --------------------------------
 
-A miss whose key is not queued is put into the four-entry miss queue when fill is
-enabled (CTRL.FILL). A miss whose key equals a queued key is merged with it and counted
-in MERGES. A miss that finds the queue full is dropped and counted in DROPS. The queue
-resolves its keys one at a time, oldest first, and installs resolved keys in the same
-order.
+The top sends the table one op per cycle, each in its own slot. The lookup sampled at
+edge T takes the slot of T. The slot of an edge that samples no lookup can carry the
+installer's PROBE or WRITE, except the flush slot, which carries neither.
 
-An install first probes the candidate entries of the key in every way. If any way
-already holds the key, the install is skipped and counted in SKIPPED. Otherwise the
-victim is the first way whose candidate entry is invalid, else the way whose entry has
-the largest age, the lowest way on a tie. A candidate that the probe found
-uncorrectable counts as invalid, because the probe invalidates it. The install then writes the entry and counts
-in INSTALLS. Probes and writes use only cycles in which no lookup is presented, so with
-a lookup in every cycle no install proceeds and the queue fills. The key leaves the
-queue when its write or skipping probe completes.
+The miss of a lookup sampled at T meets the four-entry miss queue at T + 10, as the
+queue stands before that edge:
 
-Every entry has a two-bit age. A hit sets the entry's age to 0. A write sets the new
-entry's age to 0 and adds one to the candidate entry's age in every other way,
-saturating at 3.
+- If CTRL.FILL is 0 after edge T + 9, the miss is neither queued nor counted in
+  MERGES or DROPS.
+- Otherwise, if its key equals a queued key, it is merged and counted in MERGES, also
+  when the queue is full.
+- Otherwise, if the queue holds four keys, it is dropped and counted in DROPS. A key
+  that leaves at T + 10 does not make room.
+- Otherwise the key is queued at T + 10.
+
+A key stays in the queue while it waits, resolves, and is probed and written. FILL
+steers only new misses, so keys already queued are resolved and installed whatever
+its value.
+
+The installer takes resolved keys in queue order, with one op in the table at a
+time. The PROBE takes the slot of the first edge P that samples no lookup, at or
+after D + 1 and at least 11 edges after the slot of the installer's previous op, an
+op abandoned by a flush included. If any way already holds the key, the install is
+skipped and counted in SKIPPED, and the key leaves the queue at P + 10. Otherwise
+the WRITE takes the slot of the first edge Q at or after P + 10 that samples no
+lookup, and the key leaves the queue at Q + 10. With a lookup in every cycle no
+install proceeds and the queue fills. With no lookups at all, a key whose last
+response is accepted at R is written in the slot of R + 14.
+
+A key is queued only by a lookup that read the table without it, and the installer
+is the table's only writer, so in operation the PROBE does not find its key present
+and SKIPPED stays 0.
+
+The PROBE reads the key's candidate entry in every way. The victim is the first way
+whose candidate is invalid, else the way whose candidate has the largest age, the
+lowest way on a tie. A candidate that the PROBE finds uncorrectable is invalidated by
+it and counts as invalid in this choice. The WRITE stores
+{key, M} in the victim with age 0 and adds one to the candidate's age in every other
+way, saturating at 3, whether that candidate is valid or not.
+
+A lookup sampled at T reads the table before the WRITE when T < Q and after it when
+T > Q, so the lookup sampled at Q + 1 is the first that is sure to hit. A lookup of
+the key sampled before Q misses and, with FILL set, merges, because its miss meets
+the queue by Q + 9, before the key leaves.
+
+The table is read and updated at fixed edges after the edge T of each slot:
+
+=================================================  ========================
+step                                               edge
+=================================================  ========================
+SRAM read, or SRAM write of a WRITE                T + 3
+valid and age read by a lookup or PROBE            as they stand after T + 3
+valid and age update of a WRITE                    T + 4
+every valid bit cleared by a flush                 T + 4
+age cleared by a hit, or entry invalidated         T + 6
+=================================================  ========================
+
+An op therefore sees every WRITE and flush of earlier slots, and the hit and
+invalidate updates of slots up to T - 3, but not those of the two slots directly
+ahead of it. The op in the flush slot reads every entry as invalid. Where a WRITE's
+update and an earlier slot's hit or invalidate fall on one entry at one edge, the
+WRITE's update wins. An invalidate is also dropped when the WRITE of the next slot
+has stored into the same entry, so an entry written after an uncorrectable read stays
+valid. Ages only steer the victim.
 
 Where requests meet on one entry or resource, the outcome is:
 
-======================================================  ==============================================
-case                                                    outcome
-======================================================  ==============================================
-lookup presented after the cycle in which an            hits and returns the new mask
-install's write was issued
-lookup presented before the write, same key             misses and is merged with the queued key
-lookup and write on the same entry, different keys      the lookup sees the old or new entry whole,
-                                                        by order of issue; never a mix
-duplicate key missing while queued, resolving,          merged, counted in MERGES, not queued again
-being probed or being written
-duplicate key missing after the write was issued        hits (first row)
-two misses of one new key in consecutive cycles         the first is queued, the second merged
-hit's age update and a write's ageing on one entry      order is free (age only steers the victim)
-single-bit error in a valid entry                       corrected, hit as normal, counted in CORRECTED
-uncorrectable entry                                     treated as a miss, invalidated, counted in
-                                                        UNCORRECTABLE, unless a write to the same entry
-                                                        was issued after the lookup, which then wins
-flush against a queued, resolving or installing key     the key is abandoned; its write is never issued
-                                                        after the flush
-flush and a presented link request                      the request stays until accepted; its response
-                                                        is dropped and counted
-flush and lookups in flight                             lookups issued before the flush see the old
-                                                        table; lookups after it miss until refilled
-======================================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-A flush is requested by writing CTRL.FLUSH. It takes effect at one slot of the lookup
-pipeline: every valid bit is cleared before that slot's lookup reads the table, the
-miss queue is emptied, and the resolver and installer are abandoned. Probes and writes
-issued before that slot are discarded. Keys that miss after the flush are queued and
-resolved afresh. Misses of lookups issued before or in the flush slot are not queued
-and not counted in DROPS or MERGES. The flush slot enters the pipeline before the APB write completes,
-so every lookup presented after the completion sees the flushed table.
+   * - case
+     - outcome
+   * - lookup sampled after the WRITE's slot (T > Q)
+     - hits and returns the new mask
+   * - lookup of the key sampled before the WRITE (T < Q)
+     - misses and merges, counted in MERGES, not queued again
+   * - lookup and WRITE on one entry, different keys
+     - the lookup sees the old entry whole when T < Q and the new one whole when T > Q
+   * - further misses of a key that is queued, resolving, being probed or being
+       written
+     - merged and counted in MERGES until the key leaves at P + 10 or Q + 10
+   * - two misses of one new key in consecutive cycles
+     - the first is queued, the second merged
+   * - a miss that matches a queued key while the queue is full
+     - merged, not dropped
+   * - next key's PROBE and the previous key's WRITE
+     - the PROBE comes at least 11 slots later and sees the WRITE
+   * - hit's age update and a WRITE's ageing on one entry
+     - applied at T + 6 and Q + 4, and the WRITE's wins where both fall at one edge
+   * - single-bit error in a valid entry
+     - corrected, hit as normal, counted in CORRECTED on every read, never written
+       back
+   * - uncorrectable entry
+     - no hit in that way, counted once in UNCORR and invalidated at T + 6. The next
+       two slots read it as uncorrectable too and count again.
+   * - uncorrectable read and a WRITE to that entry in a later slot
+     - the read misses in that way and counts in UNCORR, and the written entry stays
+       valid
+   * - uncorrectable entry in one way, the key valid in another
+     - hit from the other way, counted in UNCORR
+   * - flush against a queued, resolving or installing key
+     - abandoned at A + 1 (see Flush)
+   * - flush and a presented link request
+     - the request stays until accepted, and its response is dropped and counted
+   * - flush and lookups in flight
+     - lookups sampled up to A - 1 see the old table, from A on the flushed one
+   * - CTRL write and misses in flight
+     - the new FILL governs the misses of lookups sampled from A - 9 on
+   * - INJECT write and an install WRITE
+     - see Error injection
+   * - all-zero BitString
+     - installed with mask 0 and no request
+
+Flush
+-----
+
+A flush is requested by writing CTRL with FLUSH set. A CTRL write always loads FILL
+from bit 0 as well, so 0x3 flushes and keeps filling. Let A be the `clk` edge at which
+the core makes the write (see APB). The slot of A is the flush slot:
+
+- Lookups sampled up to A - 1 read the table as it was. The lookup sampled at A and
+  every later one see every entry invalid until keys are installed again.
+- Misses of lookups sampled up to A - 10 meet the queue before the flush and are
+  counted there. Misses of lookups sampled from A - 9 to A are discarded, neither
+  queued nor counted in MERGES or DROPS. Later misses are handled as usual.
+- The queue is emptied and the resolver and installer are abandoned at A + 1. No op of
+  an abandoned key takes a slot from A on.
+- A WRITE in the slot of Q ≤ A - 1 still writes its entry. Lookups sampled from Q + 1
+  to A - 1 hit it, and the flush clears it. It counts in INSTALLS only when
+  Q ≤ A - 10.
+- A link request presented at A stays unchanged until accepted. Every response
+  accepted at A or later that answers a request accepted up to A, or that presented
+  request, is dropped and counted, the live request's included. Responses accepted
+  up to A - 1 are used before the resolution is abandoned. Held tags stay held.
+
+From the ports, A is the third `clk` edge after the `pclk` edge at which the slave
+takes the write, or the fourth where the request's synchroniser resolves late. The
+write completes on the bus more than three `pclk` cycles after A, so every lookup
+sampled after the write completes sees the flushed table.
 
 Error injection
 ---------------
 
-Writing INJECT with ARM set arms an error for the next install write. The write then
-stores the entry with bit BIT of SEC-DED word WORD (0 to 5) inverted, and with
-DOUBLE set also bit (BIT+1) mod 64 of the same word. WORD values 6 and 7 arm an
-install write that stores no error. Lookups of that key then see a
-corrected entry (single) or an uncorrectable one (double). ARM clears when the
-write is issued. Words and the entry format are given in the specification.
+Writing INJECT with ARM set arms an error for the next install WRITE. The WRITE in the
+slot of Q takes INJECT as it stands after edge Q, so an INJECT write made by the core
+at edge A arms the first WRITE with Q ≥ A. A WRITE with Q = A - 1 carries the previous
+setting, and the new one is kept.
+
+The armed WRITE stores the entry with bit BIT of SEC-DED word WORD (0 to 5) inverted,
+and with DOUBLE set also bit (BIT+1) mod 64 of the same word. WORD values 6 and 7 arm a
+WRITE that stores no error. Lookups of that key then see a corrected entry (single) or
+an uncorrectable one (double). ARM clears at Q + 1, also when a flush then clears the
+WRITE's entry. An error that no WRITE has taken stays armed through a flush. Words and
+the entry format are given in the specification.
 
 APB (south)
 -----------
@@ -227,11 +365,19 @@ apb_pready          out   transfer completes
 apb_pslverr         out   transfer error, valid while `apb_pready` is high
 ==================  ====  ====================================================
 
-The slave follows APB with wait states. Each transfer crosses to the core by a
-four-phase handshake, so a transfer takes about three `pclk` cycles plus a few `clk`
-cycles. An address outside the map, or a transfer that starts while the APB side sees
-the core in reset, completes with `apb_pslverr` = 1 and has no effect; a read then
-returns 0. Writes to read-only registers are ignored without an error.
+The slave follows APB with wait states. It takes a transfer at the first `pclk` edge
+of the access phase, edge S, where a slave without wait states would complete it,
+but not before PE6 after an APB reset. It refuses an address outside the map, an
+address that is not word aligned included, and a transfer taken while it sees the
+core in reset (see Clocks and resets). A refused transfer completes at S + 1 with
+`apb_pslverr` = 1 and has no effect, and a read then returns 0.
+
+Any other transfer crosses to the core by a four-phase handshake. The core makes the
+access at edge A, the third `clk` edge after S or the fourth where the synchroniser
+resolves late. A read returns the registers as they stand before A, and a write takes
+effect at A. The transfer completes at S + 4 with `apb_pslverr` = 0, and a write
+returns 0 on `apb_prdata`. Writes to read-only registers are ignored without an error.
+Only one transfer is in flight, so transfers take effect in bus order.
 
 =======  ==========  ====  =====  ===========================================================
 offset   name        type  reset  fields
@@ -240,7 +386,7 @@ offset   name        type  reset  fields
                                   flush, reads 0
 0x004    STATUS      RO    0x0    [2:0] queue occupancy; [3] resolver busy; [4] installer
                                   busy; [5] injection armed; [6] link hold-off after reset;
-                                  [7] flush pending
+                                  [7] flush pending, reads 0
 0x008    WAYS        RO    8      [3:0] number of ways
 0x00C    INJECT      RW    0x0    [0] ARM; [1] DOUBLE; [4:2] WORD; [10:5] BIT
 0x010    LOOKUPS     RO    0      lookups returned
@@ -248,38 +394,67 @@ offset   name        type  reset  fields
 0x018    MISSES      RO    0      lookup misses
 0x01C    DROPS       RO    0      misses dropped on a full queue
 0x020    MERGES      RO    0      misses merged with a queued key
-0x024    INSTALLS    RO    0      install writes completed
+0x024    INSTALLS    RO    0      install writes that returned
 0x028    SKIPPED     RO    0      installs skipped because the key was present
-0x02C    CORRECTED   RO    0      lookups and probes that saw a corrected entry in some way
-0x030    UNCORR      RO    0      lookups and probes that saw an uncorrectable entry
+0x02C    CORRECTED   RO    0      lookups and probes that read a valid entry with a corrected
+                                  error in some way, whatever its key
+0x030    UNCORR      RO    0      lookups and probes that read a valid, uncorrectable entry in
+                                  some way
 0x034    FT_REQ      RO    0      link requests accepted
 0x038    FT_UNEXP    RO    0      link responses dropped
 =======  ==========  ====  =====  ===========================================================
 
 The counters are 32 bits, wrap, and are cleared by a core reset. Registers live in the
-core domain, so a core reset returns them to their reset values.
+core domain, so a core reset returns them to their reset values. STATUS[6] is set
+again by the hold-off that follows every core reset, at the edges given in Clocks and
+resets. STATUS[7] never reads 1, because a flush has taken effect before its own write
+completes.
+
+Each counter counts at a fixed edge after its event, and a read made at A includes
+every count made at edges up to A - 1:
+
+=====================================  ===================================================
+counter                                counted at
+=====================================  ===================================================
+LOOKUPS, HITS, MISSES                  T + 10, for the lookup sampled at T
+CORRECTED, UNCORR                      T + 10 for a lookup, P + 10 for the PROBE of slot P
+MERGES, DROPS                          T + 12
+INSTALLS                               Q + 12
+SKIPPED                                P + 12
+FT_REQ                                 X + 3, for the request accepted at X
+FT_UNEXP                               Y + 3, for the response accepted at Y
+=====================================  ===================================================
+
+STATUS[4:0] and STATUS[6] show the miss path as it stood after edge A - 2, and every
+other field and register as it stood after A - 1.
 
 Resets alone and together
 -------------------------
 
 A core reset alone (`rst_n`) empties the table, the miss queue, the resolver and the
-lookup pipeline, and returns the core registers to their reset values. Results of
-lookups in flight are lost. `ft_req_valid` drops. The APB slave keeps running:
+lookup pipeline, and returns the core registers to their reset values, at the edges
+given in Clocks and resets. The APB slave keeps running:
 
-- A transfer that starts while the APB side sees the core in reset completes with
-  `apb_pslverr` = 1 and no effect.
-- A transfer whose request was raised to the core before the core reset completes
-  with `apb_pslverr` = 0. If the core had already taken it (acknowledged) before the
-  reset, it can complete while the reset lasts, and its effect was made before the
-  reset and is then cleared by it. Otherwise it waits, takes effect once on the reset
-  register file after the reset ends, and a read returns post-reset values.
+- A transfer that the slave takes while it sees the core in reset is refused.
+- Any other transfer completes with `apb_pslverr` = 0 and takes effect exactly once.
+  If the core makes the access at L4 or earlier, a write takes effect then and is
+  undone by the reset, a read returns pre-reset values, and the transfer can complete
+  while the reset lasts. Otherwise the access waits and is made at E5 (E1 in test
+  mode) on the reset register file, and a read returns post-reset values.
 
 An APB reset alone (`presetn`) resets the APB slave and its synchronisers only. The
-core and its registers keep running. A transfer in flight when `presetn` asserts does
-not complete on the bus. If its request had already reached the core, it has taken
-effect. The slave holds `apb_pready` low during the reset.
+core, its registers and the lookup path keep running.
 
-Both resets together act as both of the above.
+- A transfer that the slave took at PL2 or earlier is made by the core exactly once.
+  It completes on the bus only if its completion edge is at or before PL3.
+- The slave takes no transfer from PL3 until PE6. The APB master must end its transfer
+  when `presetn` asserts. A transfer still presented at PE6 is taken then as a new
+  one, so a write is made a second time.
+
+Both resets together act as both of the above. A request that the APB reset drops at
+PL3 before the core has made it is never made. The core makes a waiting request at E5
+if the request is still raised at E3, and never if it was dropped before. Where PL3
+and E3 nearly coincide, either outcome can occur.
 
 Test ports (south)
 ------------------
@@ -302,7 +477,9 @@ Way partition ports
 
 Each way partition `brc_way` (instances `u_way0` to `u_way7`) has the ports below.
 Every input is registered next to its pin and every output comes from a register.
-An op sampled at the partition's pins at edge T gives its response after edge T+4.
+An op sampled at the partition's pins at edge T gives its response after edge T+4. It
+is the slot of edge T - 2 in the table of reads and updates above, and follows the
+same order.
 
 ==================  ====  ====================================================
 port                dir   description
@@ -311,7 +488,8 @@ clk                 in    core clock
 rst_n               in    synchronous reset from the top, active low
 req_valid           in    `req_op` is valid
 req_op[1:0]         in    0 NOP, 1 LOOKUP, 2 PROBE, 3 WRITE
-req_flush           in    clear every valid bit ahead of this slot's op
+req_flush           in    clear every valid bit, so the slot's own op reads its
+                          entry as invalid and its WRITE leaves it invalid
 req_key[271:0]      in    {SD, SI, BitString}
 req_mask[63:0]      in    mask to write
 req_target          in    this way is the WRITE's victim

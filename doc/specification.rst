@@ -286,11 +286,11 @@ handshake.
 The acknowledge rises only out of reset and after the access. A core reset does
 not clear a raised acknowledge, so a transfer that the core took just before a
 reset completes once and is not made again on the reset register file. A raised
-request is never withdrawn before its acknowledge.
+request is never withdrawn before its acknowledge, except by an APB reset.
 
 The APB side's view of the core reset comes from a flop that is low while the core
 is in reset, through a two-flop synchroniser on `pclk`. The view resets to "in
-reset" and is checked only before a request is raised. After `presetn` rises, the
+reset" and is checked only before a request is raised. After its own reset ends, the
 slave holds `apb_pready` low for three `pclk` edges, until the synchroniser has
 been refilled and the view is valid.
 

@@ -82,7 +82,7 @@ module brc_top_merge
   always_ff @(posedge clk) begin
     c9_hit <= |c8_hit;
     c9_mask <= merged_mask;
-    c9_entry_valid <= c8_entry_valid;
+    c9_entry_valid <= c8_entry_valid & ~c8_uncorrectable;  // the probe invalidates an uncorrectable candidate
     c9_age <= c8_age;
     c9_corrected <= |c8_corrected;
     c9_uncorrectable <= |c8_uncorrectable;
