@@ -81,7 +81,7 @@ TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk r
                    clock_slew.tcl clock_report.tcl)
 TOP_ECO_INPUTS = build/brc_top/stamps/final flow/brc_top/eco.mk flow/common/eco_timing.tcl flow/common/eco_hold.tcl \
                  $(addprefix flow/brc_top/,final.mk final_timing.tcl) \
-                 constraints/brc_top.func.sdc constraints/brc_top.shift.sdc
+                 constraints/brc_top.flow.sdc constraints/brc_top.func.sdc constraints/brc_top.shift.sdc
 TOP_VIEWS_INPUTS = build/brc_top/stamps/eco flow/common/views_liberty.tcl flow/brc_top/views_abstract.tcl
 TOP_FINAL_INPUTS = build/brc_top/stamps/route $(addprefix flow/brc_top/,final.mk final_timing.tcl) \
                    constraints/brc_top.func.sdc constraints/brc_top.shift.sdc
@@ -207,9 +207,9 @@ top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),$(TOP_FINAL_OUTPUTS),$(TOP_FINAL_TARGETS),$(TOP_DONT_USE))
 
 # TIMING ECO
-# As in the partition: Vt swaps on the routed database, then a list of the
-# hold endpoints left under the margin on the extracted wires
-# (flow/common/eco_hold.tcl). The stock final stage runs in the eco variant,
+# As in the partition: Vt swaps for setup on the routed database, then
+# slower Vt swaps on the hold paths left under the margin on the extracted
+# wires (flow/common/eco_hold.tcl). The stock final stage runs in the eco variant,
 # whose database is the top's final one.
 TOP_ECO_CONFIG = +DESIGN_CONFIG=$(TOP_ROOT)/flow/brc_top/eco.mk
 TOP_ECO_TARGETS = $(call TOP_RUN,../common/eco_timing.tcl,5_4_eco)$(TOP_ECO_CONFIG) \

@@ -116,19 +116,21 @@ way-final: way-route
 	$(call way_stage,final,$(WAY_FINAL_INPUTS),$(WAY_FINAL_OUTPUTS),$(WAY_FINAL_TARGETS),$(WAY_DONT_USE))
 
 # TIMING ECO
-# The eco variant is repaired from the base variant's routed database and
-# then finished and timed as the base is. Its database is the partition's
-# final one.
+# The eco variant is repaired from the base variant's routed database, by
+# Vt swaps for setup and then for hold, and then finished and timed as the
+# base is. Its database is the partition's final one.
 WAY_ECO_RESULTS = $(WAY_WORK)/results/asap7/brc_way/eco
 WAY_ECO_REPORTS = $(WAY_WORK)/reports/asap7/brc_way/eco
 WAY_ECO_INPUTS = build/brc_way/stamps/route \
                  $(addprefix flow/brc_way/,eco.mk final.mk final_timing.tcl) flow/common/eco_timing.tcl \
-                 constraints/brc_way.func.sdc constraints/brc_way.shift.sdc
+                 flow/common/eco_hold.tcl constraints/brc_way.flow.sdc constraints/brc_way.func.sdc \
+                 constraints/brc_way.shift.sdc
 WAY_ECO_OUTPUTS = $(addprefix $(WAY_ECO_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc \
                     6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) \
-                  $(addprefix $(WAY_ECO_REPORTS)/,5_4_eco.rpt 6_signoff_func.rpt 6_signoff_shift.rpt)
+                  $(addprefix $(WAY_ECO_REPORTS)/,5_4_eco.rpt 5_5_eco_hold.rpt 6_signoff_func.rpt 6_signoff_shift.rpt)
 WAY_ECO_CONFIG = +DESIGN_CONFIG=$(WAY_ROOT)/flow/brc_way/eco.mk
 WAY_ECO_TARGETS = $(call WAY_RUN,../common/eco_timing.tcl,5_4_eco)$(WAY_ECO_CONFIG) \
+                  $(call WAY_RUN,../common/eco_hold.tcl,5_5_eco_hold)$(WAY_ECO_CONFIG) \
                   do-finish$(WAY_ECO_CONFIG) do-gds$(WAY_ECO_CONFIG) \
                   $(call WAY_RUN,final_timing.tcl,6_signoff_func)+WAY_MODE=func$(WAY_ECO_CONFIG) \
                   $(call WAY_RUN,final_timing.tcl,6_signoff_shift)+WAY_MODE=shift$(WAY_ECO_CONFIG)

@@ -58,9 +58,93 @@ namespace eval ::clock_slew {
     return ""
   }
 
-  proc repair {limit_ps label} {
+  proc location {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # REPEATERS ON LONG CLOCK WIRES
+  # A net that is still over the limit behind the largest buffer is bound by
+  # its wire. Each group of far loads gets a repeater halfway along, so that
+  # no wire is longer than about half of the old one. In brc_top_route_3 one
+  # such net ran 288 um from a BUFx16f to two clock gates and read 103 ps at
+  # SS. Loads within group_um of each other share one repeater.
+  variable repeater_cell BUFx12_ASAP7_75t_L
+  variable group_um 20.0
+  variable serial 0
+
+  proc add_repeaters {net limit_ps stage} {
+    variable repeater_cell
+    variable group_um
+    variable serial
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    lassign [location $driver] dx dy
+    set far {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {[get_property $load slew_max] > $limit_ps} {
+        lappend far $load
+      }
+    }
+    set groups {}
+    foreach load $far {
+      lassign [location $load] x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy pins
+        if {abs($gx - $x) + abs($gy - $y) <= $group_um * 1000} {
+          lappend pins $load
+          lset groups $i [list $gx $gy $pins]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $load]]
+      }
+    }
+    set added 0
+    foreach group $groups {
+      lassign $group gx gy pins
+      incr serial
+      set name clock_repeater_${stage}_$serial
+      insert_buffer -buffer_cell $repeater_cell -load_pins $pins \
+        -location [list [expr {($dx + $gx) / 2000.0}] [expr {($dy + $gy) / 2000.0}]] \
+        -buffer_name $name -net_name clock_repeater_net_${stage}_$serial
+      # The new net, which the loads now hang on, takes the clock layers at
+      # global route.
+      [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] setSigType CLOCK
+      incr added
+    }
+    return $added
+  }
+
+  proc repair {limit_ps label {stage ""} {parasitics placement}} {
     set resized 0
+    set repeaters 0
     set left {}
+    if {$stage ne ""} {
+      # Wire-bound nets first, so that sizing sees the shorter wires.
+      foreach net [clock_nets] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {[worst_load_slew $net] <= $limit_ps} continue
+        set original [get_property $cell ref_name]
+        while {[set bigger [larger [get_property $cell ref_name]]] ne ""} {
+          replace_cell $cell $bigger
+        }
+        if {[worst_load_slew $net] > $limit_ps} {
+          incr repeaters [add_repeaters $net $limit_ps $stage]
+          if {[get_property $cell ref_name] ne $original} {
+            incr resized
+          }
+        } else {
+          # Sizing alone serves, one step at a time below.
+          replace_cell $cell $original
+        }
+      }
+      estimate_parasitics -$parasitics
+    }
     foreach net [clock_nets] {
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} continue
@@ -76,11 +160,11 @@ namespace eval ::clock_slew {
         incr resized
       }
     }
-    utl::info FLW 987 [format "%s: %d clock drivers sized up for %.0f ps of slew at SS, %d nets left over" \
-      $label $resized $limit_ps [llength $left]]
+    utl::info FLW 987 [format "%s: %d clock drivers sized up and %d repeaters added for %.0f ps of slew at SS, %d nets left over" \
+      $label $resized $repeaters $limit_ps [llength $left]]
     foreach line $left {
       utl::warn FLW 988 "clock slew over $limit_ps ps at SS: $line"
     }
-    return [list "$label: $resized clock drivers sized up, [llength $left] clock nets over $limit_ps ps at SS"]
+    return [list "$label: $resized clock drivers sized up, $repeaters repeaters added, [llength $left] clock nets over $limit_ps ps at SS"]
   }
 }

@@ -22,7 +22,7 @@ namespace eval ::balance {
   variable parasitics placement  ;# or global_routing, after global route
   variable moves 1          ;# steps 2 and 3, which reconnect clock pins
   variable early_ps 12.0    ;# a gate's registers may arrive this much before their target
-  variable input_lead_ps 30.0  ;# input registers' target, before the mean
+  variable input_lead_ps 15.0  ;# input registers' target, before the mean
   variable late_ps 40.0     ;# a lone free register may arrive this much after the mean
   variable lone_sinks 4     ;# a late register or latch is moved only from a net with this many of them or fewer
   variable target_loads 4   ;# and at most this many go onto one net
@@ -111,10 +111,13 @@ namespace eval ::balance {
     set lines {}
 
     # 1. GATED BRANCHES
-    # Registers that capture from data inputs. Their gates aim 30 ps before
-    # the mean, which the port-register skew limit (47.6 ps) allows, because
-    # every such register needs hold buffers on its input path in proportion
-    # to how late it is clocked (5% derates on 690 ps of latency).
+    # Registers that capture from data inputs. Their gates aim 15 ps before
+    # the mean, because every such register needs hold buffers on its input
+    # path in proportion to how late it is clocked (5% derates on 690 ps of
+    # latency). The lead is set from the extracted tree. In brc_top_route_3 a
+    # lead of 30 ps on the global routes read 48.3 ps after extraction
+    # (brc_top_signoff_4), 0.7 ps over the port-register skew limit of
+    # 47.6 ps, so 15 ps should read about 33 ps.
     variable input_lead_ps
     set input_registers [dict create]
     set data_inputs {}

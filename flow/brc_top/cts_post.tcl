@@ -19,6 +19,15 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 set summary [::top::clock_summary "before repair"]
 
+# CLOCK SLEW
+# Ahead of timing repair, since larger drivers and repeaters move the
+# clock arrivals that hold repair reads. In brc_top_route_3, where three
+# drivers were sized up after hold repair on the global routes, the worst
+# hold at FF fell from 20.0 ps at the end of that repair to 3.5 ps at the end
+# of the stage.
+source [file join [file dirname [info script]] clock_slew.tcl]
+set slew [::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "after the tree" cts placement]
+
 # TIMING REPAIR
 # Setup with scan_en at 0, as in the func mode, then hold alone with scan_en
 # free, which reaches the shift paths. The clock gates' SE pins see scan_en
@@ -41,10 +50,6 @@ foreach vt {L SL} {
 }
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing_helper -hold -max_buffer_percent 30
-
-# CLOCK SLEW
-source [file join [file dirname [info script]] clock_slew.tcl]
-set slew [::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "after the tree"]
 
 detailed_placement
 check_placement -verbose

@@ -13,8 +13,11 @@ export ECO_SETUP_SEQUENCE = vt_swap
 export ECO_SETUP_MARGIN = 10
 
 # HOLD ON THE EXTRACTED WIRES
-# After the swaps, hold is read on the extracted wires and every endpoint
-# under 8 ps at FF is listed (flow/common/eco_hold.tcl). In brc_top_signoff_3
-# one leaf read 30 ps later after extraction than on its global routes and
-# missed hold by 19.5 ps at FF.
+# After the setup swaps, hold is read on the extracted wires with the flow
+# SDC, which times both modes' paths, and each path under 8 ps at FF gets
+# slower Vt cells on its data side (flow/common/eco_hold.tcl). The RVT cells
+# join the cells of this variant for that step only.
+export ECO_HOLD_SDC = $(TOP_ROOT)/constraints/brc_top.flow.sdc
 export ECO_HOLD_MARGIN = 8
+export ASAP7_USE_VT = LVT SLVT RVT
+export ECO_SLOWER_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef

@@ -23,6 +23,7 @@ export TOP_BALANCE_HOLD_PS = 20
 # (brc_top_signoff_2), so slew keeps 35%.
 export TOP_SLEW_MARGIN = 35
 export TOP_CAP_MARGIN = 20
+export TOP_MAX_WIRE_UM = 120
 
 # FILL
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \

@@ -9,9 +9,20 @@ set ::balance::parasitics global_routing
 set ::balance::moves 0
 ::balance::run grt
 
+# CLOCK SLEW
+# As after the tree (clock_slew.tcl), with the global routes' parasitics, and
+# ahead of timing repair for the same reason.
+source [file join [file dirname [info script]] clock_slew.tcl]
+::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route" grt global_routing
+
 # TIMING REPAIR ON GLOBAL ROUTES
+# Long data wires are buffered at TOP_MAX_WIRE_UM. In brc_top_signoff_4 a
+# BUFx3 from placement drove 192 um to one AO21 pin in u_issue and read
+# 393 ps at SS after extraction, against 320 ps, although the estimate with
+# the slew margin had passed it.
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) -verbose
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) \
+  -max_wire_length $::env(TOP_MAX_WIRE_UM) -verbose
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]
@@ -47,11 +58,6 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
 if {[llength $balance_pins]} {
   unset_clock_uncertainty -hold $balance_pins
 }
-
-# CLOCK SLEW
-# As after the tree (clock_slew.tcl), with the global routes' parasitics.
-source [file join [file dirname [info script]] clock_slew.tcl]
-::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route"
 
 detailed_placement
 global_route -congestion_iterations 30 \

@@ -14,3 +14,14 @@ export ECO_SOURCE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export ECO_SETUP_SEQUENCE = vt_swap
 export ECO_SETUP_MARGIN = 10
 export ECO_FUNC_SDC = $(WAY_ROOT)/constraints/brc_way.func.sdc
+
+# HOLD ON THE EXTRACTED WIRES
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the
+# partition alone, so every path under 10 ps at FF on the extracted wires
+# gets slower Vt cells on its data side (flow/common/eco_hold.tcl), with the
+# flow SDC, which times the shift paths as well. The RVT cells join the cells
+# of this variant for that step only.
+export ECO_HOLD_SDC = $(WAY_ROOT)/constraints/brc_way.flow.sdc
+export ECO_HOLD_MARGIN = 10
+export ASAP7_USE_VT = LVT SLVT RVT
+export ECO_SLOWER_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
