@@ -139,7 +139,7 @@ for {set round 1} {$round <= 8} {incr round} {
   foreach candidate $candidates {
     lassign $candidate endpoint pairs
     # An earlier swap in this round may have mended it.
-    if {[sta::time_sta_ui [get_property [get_pins [::literal $endpoint]] slack_min]] >= $margin} continue
+    if {[get_property [get_pins [::literal $endpoint]] slack_min] >= $margin} continue
     set best ""
     set best_setup 0
     foreach pair $pairs {
@@ -149,7 +149,7 @@ for {set round 1} {$round <= 8} {incr round} {
       set slower [::slower_master $master]
       if {$slower eq "" || [$db findMaster $slower] eq "NULL"} continue
       if {![::same_pins [$db findMaster $master] [$db findMaster $slower]]} continue
-      set setup [sta::time_sta_ui [get_property [get_pins [::literal $pin_name]] slack_max]]
+      set setup [get_property [get_pins [::literal $pin_name]] slack_max]
       if {$setup <= $setup_margin} continue
       if {$best eq "" || $setup > $best_setup} {
         set best $name
@@ -161,7 +161,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set master [get_property [get_cells [::literal $best]] ref_name]
     set slower [::slower_master $master]
     replace_cell [get_cells [::literal $best]] [lindex [get_lib_cells */$slower] 0]
-    set setup_after [sta::time_sta_ui [get_property [get_pins [::literal $best_pin]] slack_max]]
+    set setup_after [get_property [get_pins [::literal $best_pin]] slack_max]
     if {$setup_after < $setup_margin} {
       replace_cell [get_cells [::literal $best]] [lindex [get_lib_cells */$master] 0]
       dict set refused $best 1
