@@ -49,22 +49,25 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan ports (south)
 # They carry data only while the chains shift with both clocks at 10 ns, so
-# their paths get ten cycles of the 952 ps clock here. Half of the period is
-# given to the chip's side, and the shift SDC times them at the shift clock.
-# The multicycles below hold for both modes that this file stands for. With
-# scan_en at 0 (func SDC) a scan flop's SE pin selects D, so scan_in reaches
-# no register's Q and scan_out only follows QN of the chain's last flop,
-# which no functional path reads. In shift both clocks run at 10 ns, longer
-# than ten cycles of clk, and the shift SDC times these paths at that period.
+# their paths get ten cycles of the 952 ps clock here (9,520 ps). The tester
+# keeps 40% of the shift period at each port, as in the shift SDC, which
+# leaves these paths 5,520 ps here against 6,000 ps there, so the flow is
+# never the kinder of the two. The multicycles hold for both modes that this
+# file stands for. With scan_en at 0 (func SDC) a scan flop's SE pin selects
+# D, so scan_in reaches no register's Q and scan_out only follows QN of the
+# chain's last flop, which no functional path reads. The scan shift
+# simulation asserts that the tester changes scan_in no later than ten clk
+# cycles before the next rising edge.
+set tester [expr {0.4 * 10000}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {$clk_period / 2}] $core_scan_in
+set_input_delay {*}$core -max $tester $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {$clk_period / 2}] $core_scan_out
+set_output_delay {*}$core -max $tester $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$apb -max [expr {$pclk_period / 2}] [get_ports {scan_in[8]}]
+set_input_delay {*}$apb -max $tester [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$apb -max [expr {$pclk_period / 2}] [get_ports {scan_out[8]}]
+set_output_delay {*}$apb -max $tester [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 set_multicycle_path -setup 10 -from $core_scan_in
 set_multicycle_path -hold 9 -from $core_scan_in
@@ -73,24 +76,31 @@ set_multicycle_path -hold 9 -to $core_scan_out
 
 # Test controls (south)
 # scan_en and test_mode change only between patterns, which shift with both
-# clocks at 10 ns, so their paths get ten clk cycles here, as in the shift mode.
-# In the func SDC both are held at 0 by case analysis, so these paths do not
-# exist there, and the shift SDC times them at 10 ns.
+# clocks at 10 ns, so their paths get ten clk cycles here. The func and shift
+# SDCs hold both by case analysis, so only this file times them. The scan
+# shift simulation asserts that neither changes within ten clk cycles before
+# a rising clock edge.
 set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
 set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 
 # Partition scan inputs
-# As in the func SDC, a partition's scan_in is no functional path, so setup
-# is not repaired on it at the 952 ps clock. Hold stays, for the shift paths.
-set_false_path -setup -to [get_pins -of_objects [get_cells u_way*] -filter "name=~scan_in*"]
+# As in the func SDC, a partition's scan_in is no functional path. It carries
+# data only while scan_en is 1, when both clocks run at 10 ns, so it gets ten
+# clk cycles here against the shift SDC's 10 ns. The scan shift simulation
+# asserts that the clock period is at least ten clk cycles while scan_en is 1.
+set way_scan_in [get_pins -of_objects [get_cells u_way*] -filter "name=~scan_in*"]
+set_multicycle_path -setup 10 -to $way_scan_in
+set_multicycle_path -hold 9 -to $way_scan_in
 
 # RESETS
 # rst_n and presetn are asserted asynchronously. Each is bounded by one
 # period of its clock up to its synchroniser, and has no hold check because
 # the synchroniser resolves the late edge. In test mode rst_n also reaches
 # every register directly, at the shift clock, so that path gets ten cycles.
-# In func test_mode is 0, so the bypass mux passes only the synchroniser.
+# The scan shift simulation asserts that rst_n, while test_mode is 1, changes
+# no later than ten clk cycles before a rising edge. In func test_mode is 0,
+# so the bypass mux passes only the synchroniser.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_multicycle_path -setup 10 -from [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] \
