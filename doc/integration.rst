@@ -83,7 +83,8 @@ asynchronously, in either order. Both are synchronised inside the block.
 - The first lookup accepted after `rst_n` rises is the one sampled at the fifth
   `clk` edge that sees `rst_n` high. Lookups before it get no result.
 - After a core reset the block sends no link request for 128 cycles.
-- After `presetn` rises, `apb_pready` stays low for three `pclk` edges.
+- After `presetn` rises, the APB slave takes its first transfer at the sixth
+  `pclk` edge that samples `presetn` high (PE6 in the interface note).
 - With `test_mode` high the synchronisers are bypassed and both resets act
   directly.
 
@@ -95,8 +96,9 @@ Forwarding-table link partner
 The link partner's longest response time is 128 `clk` cycles, counted from the
 edge that accepts a request to the edge that accepts its response. The partner
 must answer every accepted request within that time, including requests made just
-before a flush or a core reset. The block relies on that answer and has no retry.
-A request that is never answered stalls resolution until a flush or a core reset.
+before a flush or a core reset. A request left unanswered after 128 cycles is
+presented again under the next tag, and an answer later than that is dropped and
+counted in FT_UNEXP (interface note, forwarding-table link).
 
 - Both directions are valid/ready. A transfer happens at an edge where valid and
   ready are both high.

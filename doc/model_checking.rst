@@ -73,7 +73,8 @@ Left out:
 - Core reset is one atomic step. The 128-cycle bound is modelled as the hold-off
   ending only once every pre-reset response has been answered.
 - Tag timeouts never fire, because a table that keeps its bound always answers
-  first. The timeout and reissue path of the RTL is checked by its unit test.
+  first. The timeout and reissue path of the RTL has no bench test yet (row C14
+  of the collision table in the design review).
 - Victim choice, ages, ECC and eviction are left out. CTRL.FILL is always set.
 - The return register inside brc_miss is folded into the return step.
 
@@ -113,9 +114,10 @@ the WRITE.
 
 Left out:
 
-- The ages. No check reads them, and the interface leaves free the order of a
-  hit's age update and a write's ageing on one entry. They share the valid bit's
-  update points, cycle 5 for WRITE and cycle 7 for hits.
+- The ages. No check reads them. The interface note states the outcome of a
+  hit's age update against a write's ageing on one entry (row C6 of the collision
+  table). They share the valid bit's update points, cycle 5 for WRITE and cycle 7
+  for hits.
 - PROBE, which takes the lookup's path through the pipeline and differs only in
   its age update.
 - Single-bit errors, which correct to the stored entry.
