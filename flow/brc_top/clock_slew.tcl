@@ -79,9 +79,20 @@ namespace eval ::clock_slew {
     variable serial
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     lassign [location $driver] dx dy
+    # On a leaf every load goes behind a repeater, so that the net stays a
+    # leaf or a trunk for the clock layer rule and all its registers keep one
+    # arrival. On a trunk only the far loads do.
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set leaf 0
+    foreach load $loads {
+      set ref [get_property [get_cells -of_objects $load] ref_name]
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $ref]} {
+        set leaf 1
+      }
+    }
     set far {}
-    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
-      if {[get_property $load slew_max] > $limit_ps} {
+    foreach load $loads {
+      if {$leaf || [get_property $load slew_max] > $limit_ps} {
         lappend far $load
       }
     }

@@ -204,8 +204,10 @@ if {[llength $paths]} {
 set changes {}
 dict for {name pair} $swaps {
   lassign $pair old new
-  set inst [$block findInst $name]
-  if {[[$inst getMaster] getName] ne $new} {
+  # The database keeps bus brackets escaped in its names, so the cell is
+  # found through the timer.
+  set inst [sta::sta_to_db_inst [get_cells [::literal $name]]]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $new} {
     utl::error FLW 975 "$name is [[$inst getMaster] getName] in the database, not $new"
   }
   foreach iterm [$inst getITerms] {
