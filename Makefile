@@ -31,11 +31,14 @@ test ci:
 signoff:
 	bash scripts/signoff_all.sh
 
-# Hand-off views of both levels: build/brc_way/handoff and build/brc_top/handoff.
-handoff: way-views top-views
+# Hand-off views of both levels: build/brc_way/handoff and build/brc_top/handoff,
+# then their standalone SDCs, the partition's GDS and the read-back checks
+# (flow/handoff.mk).
+handoff: way-views top-views handoff-sdc handoff-gds handoff-check
 
 -include flow/way.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include flow/brc_top/images.mk
 -include scripts/rules.mk
 -include scripts/checks.mk

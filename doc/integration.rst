@@ -154,19 +154,33 @@ Hand-off views
 --------------
 
 `make handoff` rebuilds both levels and writes their views to
-build/handoff/brc_top/ and build/handoff/brc_way/.
+build/brc_way/handoff/ and build/brc_top/handoff/. It then reads each view back
+in fresh sessions and compares the top's timing with its sign-off run
+(runs/handoff_readback_1.rst).
 
 ==========  ===================================================================
 view        contents
 ==========  ===================================================================
-GDS         final layout, partitions and SRAMs merged in the top's GDS
+GDS         final layout of each level. The kit has no SRAM layout, so each
+            SRAM is a placed reference to an empty cell (6 in a partition, 48
+            at the top), and the top's GDS holds the partitions merged
 LEF         abstract with pins, obstructions and the open M7 tracks
-Liberty     timing model at the slow (SS 0.63 V 100 C) and fast corners, one
-            file per corner
+Liberty     timing model at SS, TT and FF, each corner written in a session
+            of its own
 netlist     final Verilog netlist of each level
-SPEF        extracted parasitics of each level, per corner
-SDC         constraints for modes `func` and `shift`
+SPEF        extracted parasitics of each level, slow and fast corners
+SDC         standalone constraints for modes `func` and `shift`. The port
+            budgets are numbers added to the clock reference of each corner
+            (the register that sign-off takes as the mean arrival), so the
+            variable `corner` must be set to `slow` or `fast` before the file
+            is read. flow/handoff/write_sdc.tcl generates them
 ==========  ===================================================================
+
+The kit's clock gates carry a condition on their clock arc that makes OpenSTA
+treat the gated clock as a constant while `scan_en` is held at 1. Shift-mode
+timing of these views must therefore read the sequential Liberty with that
+condition removed, as sign-off does. `make handoff` writes such copies to
+build/handoff_check/liberty/.
 
 None of these files is kept in the repository. They are built from the checkout
 and the installed tools.
