@@ -27,10 +27,11 @@ scan-shift-top:
 	$(SCAN_SHIFT) --level brc_top --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
 	  --partition-netlist $(SCAN_WAY_NETLIST) --partition-chains $(SCAN_WAY_CHAINS) --out $(SCAN_OUT)/brc_top
 
-# BROKEN-CHAIN TESTS
+# BROKEN-CHAIN AND TESTER-TIMING TESTS
 # They run on the way's final netlist once it exists, and on its placed
-# database before that.
+# database before that. The APB chain's faults need the top's netlist.
 SCAN_TEST_SOURCE = $(or $(SCAN_WAY_ODB),$(wildcard $(SCAN_WAY_NETLIST)),$(SCAN_WAY_RESULTS)/3_place.odb)
 
 test-scan:
-	bash $(SCAN_ROOT)/tests/scan/run_tests.sh $(SCAN_OUT)/test $(SCAN_TEST_SOURCE) $(SCAN_WAY_CHAINS) $(SCAN_THREADS)
+	bash $(SCAN_ROOT)/tests/scan/run_tests.sh $(SCAN_OUT)/test $(SCAN_TEST_SOURCE) $(SCAN_WAY_CHAINS) $(SCAN_THREADS) \
+	  $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS)

@@ -18,6 +18,9 @@ SIM_TIME_LIMIT = 1200
 # Ports that the testbench drives by name. Every other input is tied low.
 DRIVEN_PORTS = ("clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode")
 REQUIRED_PORTS = ("clk", "scan_en", "test_mode", "scan_in", "scan_out")
+TESTER_FAULTS = ("late_scan_en", "early_scan_en", "late_test_mode", "early_test_mode", "late_rst_n",
+                 "late_scan_in", "early_scan_in", "early_strobe", "late_apb_scan_in", "early_apb_strobe",
+                 "steady_controls", "fast_shift_clock")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True, choices=("brc_way", "brc_top"))
@@ -29,6 +32,8 @@ parser.add_argument("--partition-chains", help="brc_way scan_chains.txt, for brc
 parser.add_argument("--out", required=True)
 parser.add_argument("--threads", type=int, default=2)
 parser.add_argument("--seed", type=int, default=0)
+parser.add_argument("--tester-fault", action="append", default=[], choices=TESTER_FAULTS,
+                    help="move one tester change or strobe out of its window")
 args = parser.parse_args()
 
 started = time.time()
@@ -75,17 +80,19 @@ os.makedirs(args.out, exist_ok=True)
 
 # CHAIN LISTS
 def read_chains(path):
-    """Chain index to length, from the order lines, checked against any length header."""
+    """Chain lengths from the order lines, checked against any length header, and any declared clocks."""
     orders = {}
     declared = {}
+    clocks = {}
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             line = line.rstrip("\n")
             if not line.strip():
                 continue
-            header = re.match(r"# chain (\d+) clock \S+ \S+ \S+ length (\d+)$", line)
+            header = re.match(r"# chain (\d+) clock (\S+) \S+ \S+ length (\d+)$", line)
             if header:
-                declared[int(header.group(1))] = int(header.group(2))
+                declared[int(header.group(1))] = int(header.group(3))
+                clocks[int(header.group(1))] = header.group(2)
                 continue
             if line.startswith("#"):
                 continue
@@ -103,7 +110,7 @@ def read_chains(path):
     for index, length in declared.items():
         if lengths.get(index) != length:
             fail(f"{path}: chain {index} is declared with {length} stages and lists {lengths.get(index, 0)}")
-    return lengths
+    return lengths, clocks
 
 
 # NETLISTS
@@ -173,9 +180,9 @@ if args.level == "brc_top" and "brc_way" not in modules:
 # A top chain that continues through the partitions passes chain k of every
 # brc_way instance. The lockup latch ahead of each partition is open while
 # the clock is low, so it adds no stage.
-chains = read_chains(args.chains)
+chains, chain_clocks = read_chains(args.chains)
 if args.level == "brc_top":
-    partition_chains = read_chains(args.partition_chains)
+    partition_chains, _ = read_chains(args.partition_chains)
     way_count = sum(1 for parent in instances.get("brc_way", []) if parent == "brc_top")
     if way_count == 0:
         fail("brc_top instantiates no brc_way")
@@ -187,6 +194,21 @@ if sorted(chains) != list(range(chain_count)) or ports["scan_out"][1] != chain_c
          f"and scan_out[{ports['scan_out'][1] - 1}:0]")
 lengths = [chains[index] for index in range(chain_count)]
 shift_cycles = max(lengths) + COMPARE_BITS
+
+# CHAIN CLOCKS
+# A header in the chain list names the clock. The top's list has none. There
+# the chains that continue through the partitions run on clk, and the one
+# more chain holds the pclk registers.
+for index in range(chain_count):
+    if index not in chain_clocks:
+        through_partitions = args.level == "brc_way" or index in partition_chains
+        chain_clocks[index] = "clk" if through_partitions else "pclk"
+    if chain_clocks[index] not in ("clk", "pclk") or chain_clocks[index] not in ports:
+        fail(f"chain {index} is on clock {chain_clocks[index]}, which is neither clk nor pclk of {args.level}")
+on_pclk = [int(chain_clocks[index] == "pclk") for index in range(chain_count)]
+for fault in args.tester_fault:
+    if "apb" in fault and not any(on_pclk):
+        fail(f"tester fault {fault} needs a chain on pclk")
 
 # CELL MODELS
 # Cell behaviour comes from the kit's Liberty. Yosys leaves out the clock
@@ -259,6 +281,8 @@ with open(os.path.join(args.out, "brc_scan_shift_chains.svh"), "w") as stream:
     stream.write(f"localparam int CHAIN_COUNT = {chain_count};\n")
     stream.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
     stream.write(f"localparam int SHIFT_CYCLES = {shift_cycles};\n")
+    stream.write(f"localparam bit CHAIN_ON_PCLK [CHAIN_COUNT] = '{{{', '.join(map(str, on_pclk))}}};\n")
+    stream.write(f"localparam bit HAS_PCLK = 1'b{int('pclk' in ports)};\n")
 
 connections = []
 for name, (direction, _) in ports.items():
@@ -287,12 +311,21 @@ if status != 0 or not os.path.isfile(simulator):
 built = time.time()
 
 # SIMULATION
-status, log_path = run([simulator, f"+seed={args.seed}"], "simulation.log", SIM_TIME_LIMIT)
+status, log_path = run([simulator, f"+seed={args.seed}"] + [f"+{fault}" for fault in args.tester_fault],
+                       "simulation.log", SIM_TIME_LIMIT)
 with open(log_path) as stream:
     log = stream.read()
 results = {}
 for match in re.finditer(r"^scan_shift: chain (\d+) (PASS|FAIL) (.*)$", log, re.M):
     results[int(match.group(1))] = (match.group(2), match.group(3))
+timing = {}
+for match in re.finditer(r"^scan_shift: timing (\w+) (PASS|FAIL) (.*)$", log, re.M):
+    timing[match.group(1)] = (match.group(2), match.group(3))
+violations = re.findall(r"^scan_shift: timing (\w+) violation: (.*)$", log, re.M)
+groups = ["scan_en", "test_mode", "rst_n", "core_scan_in", "core_scan_out"]
+if any(on_pclk):
+    groups += ["apb_scan_in", "apb_scan_out"]
+groups += ["shift_period"]
 verdict = re.search(r"^SCAN_SHIFT (PASS|FAIL) .*$", log, re.M)
 if status != 0 or verdict is None:
     fail(f"simulation ended without a verdict (exit {status}), see {log_path}")
@@ -303,10 +336,19 @@ for index in range(chain_count):
     outcome, detail = results.get(index, ("FAIL", "no result from the simulation"))
     failed += outcome == "FAIL"
     print(f"{outcome} {tag} chain {index}: {detail}")
-if (verdict.group(1) == "PASS") != (failed == 0):
-    fail(f"verdict '{verdict.group(0)}' disagrees with the chain results")
+timing_failed = 0
+for group in groups:
+    outcome, detail = timing.get(group, ("FAIL", "no result from the simulation"))
+    timing_failed += outcome == "FAIL"
+    print(f"{outcome} {tag} timing {group}: {detail}")
+    for name, message in violations:
+        if name == group:
+            print(f"  {message}")
+if (verdict.group(1) == "PASS") != (failed == 0 and timing_failed == 0):
+    fail(f"verdict '{verdict.group(0)}' disagrees with the chain and timing results")
 finished = time.time()
-timing = f"build {built - started:.0f} s, simulation {finished - built:.1f} s"
-if failed:
-    fail(f"{failed} of {chain_count} chains failed ({timing})")
-print(f"PASS {tag}: {chain_count} chains, {sum(lengths)} stages, {shift_cycles} shift cycles ({timing})")
+run_time = f"build {built - started:.0f} s, simulation {finished - built:.1f} s"
+if failed or timing_failed:
+    fail(f"{failed} of {chain_count} chains and {timing_failed} of {len(groups)} timing groups failed ({run_time})")
+print(f"PASS {tag}: {chain_count} chains, {sum(lengths)} stages, {shift_cycles} shift cycles, "
+      f"timing held ({run_time})")

@@ -1,9 +1,11 @@
 #!/bin/bash
-# usage: run_tests.sh TEST_DIR WAY_NETLIST_OR_ODB WAY_CHAINS [THREADS]
+# usage: run_tests.sh TEST_DIR WAY_NETLIST_OR_ODB WAY_CHAINS THREADS TOP_NETLIST TOP_CHAINS
 test_dir=$1
 source=$2
 chains=$3
-threads=${4:-2}
+threads=$4
+top_netlist=$5
+top_chains=$6
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 misses=0
 
@@ -13,7 +15,8 @@ run() {
   shift
   python3 "$repo/scripts/scan_shift.py" --out "$test_dir/$name" --threads "$threads" "$@" > "$test_dir/$name.log" 2>&1
   status=$?
-  grep -E '^(PASS|FAIL)' "$test_dir/$name.log" | grep -Ev '^PASS .* chain [0-9]+:' | sed "s/^/  $name: /"
+  grep -E '^(PASS|FAIL)' "$test_dir/$name.log" | grep -Ev '^PASS .* (chain [0-9]+|timing [a-z_]+):' |
+    sed "s/^/  $name: /"
 }
 
 check() {
@@ -25,7 +28,7 @@ check() {
   fi
 }
 
-[ $# -ge 3 ] || { echo "usage: run_tests.sh TEST_DIR WAY_NETLIST_OR_ODB WAY_CHAINS [THREADS]"; exit 2; }
+[ $# -eq 6 ] || { echo "usage: run_tests.sh TEST_DIR WAY_NETLIST_OR_ODB WAY_CHAINS THREADS TOP_NETLIST TOP_CHAINS"; exit 2; }
 mkdir -p "$test_dir"
 
 # NETLIST AS IT STANDS
@@ -33,7 +36,8 @@ case $source in
   *.odb) run good --level brc_way --odb "$source" --chains "$chains"; netlist=$test_dir/good/brc_way.v ;;
   *)     run good --level brc_way --netlist "$source" --chains "$chains"; netlist=$source ;;
 esac
-check "netlist passes" '[ $status -eq 0 ] && [ $(grep -c "^PASS scan_shift brc_way chain" "$test_dir/good.log") -eq 8 ]'
+check "netlist passes" '[ $status -eq 0 ] && [ $(grep -c "^PASS scan_shift brc_way chain" "$test_dir/good.log") -eq 8 ] &&
+  [ $(grep -c "^PASS scan_shift brc_way timing" "$test_dir/good.log") -eq 6 ]'
 
 # TWO STAGES SWAPPED
 # Stage 100 of chain 2 takes the SI net of stage 250 and the reverse, so
@@ -56,6 +60,51 @@ run cut --level brc_way --netlist "$test_dir/cut.v" --chains "$chains"
 check "cut netlist fails on chain 5 alone" \
   '[ $status -ne 0 ] && grep -q "^FAIL scan_shift brc_way chain 5: .*follows no scan input" "$test_dir/cut.log" &&
    [ $(grep -c "^PASS scan_shift brc_way chain" "$test_dir/cut.log") -eq 7 ]'
+
+# TESTER TIMING FAULTS
+# Each run moves one tester change or strobe out of its window. The zero-delay
+# netlist still shifts correctly, so that one timing check alone must fail.
+faults=(
+  "late_scan_en scan_en setup needs 9520 ps"
+  "early_scan_en scan_en hold needs 50 ps"
+  "late_test_mode test_mode setup needs 9520 ps"
+  "early_test_mode test_mode hold needs 50 ps"
+  "late_rst_n rst_n setup needs 9520 ps"
+  "late_scan_in core_scan_in setup needs 9520 ps"
+  "early_scan_in core_scan_in hold needs 50 ps"
+  "early_strobe core_scan_out needs 9520 ps"
+  "fast_shift_clock shift_period needs 9520 ps"
+)
+for entry in "${faults[@]}"; do
+  read -r fault group window <<< "$entry"
+  run "$fault" --level brc_way --netlist "$netlist" --chains "$chains" --tester-fault "$fault"
+  check "$fault fails on $group alone, $window" \
+    '[ $status -ne 0 ] && grep -q "^FAIL scan_shift brc_way timing $group: 1 of [0-9]* [a-z]* violate" "$test_dir/$fault.log" &&
+     [ $(grep -c "^  .*, $window$" "$test_dir/$fault.log") -eq 1 ] &&
+     [ $(grep -c "^PASS scan_shift brc_way timing" "$test_dir/$fault.log") -eq 5 ] &&
+     [ $(grep -c "^PASS scan_shift brc_way chain" "$test_dir/$fault.log") -eq 8 ]'
+done
+
+run steady_controls --level brc_way --netlist "$netlist" --chains "$chains" --tester-fault steady_controls
+check "controls held from time 0 leave scan_en, test_mode and rst_n unchecked and fail" \
+  '[ $status -ne 0 ] &&
+   [ $(grep -c "^FAIL scan_shift brc_way timing [a-z_]*: no changes checked" "$test_dir/steady_controls.log") -eq 3 ] &&
+   [ $(grep -c "^PASS scan_shift brc_way timing core_scan_" "$test_dir/steady_controls.log") -eq 2 ] &&
+   [ $(grep -c "^PASS scan_shift brc_way chain" "$test_dir/steady_controls.log") -eq 8 ]'
+
+# APB CHAIN FAULTS
+# Only the top has a chain on pclk. One run moves a scan_in[8] change and a
+# scan_out[8] strobe out of the 6 ns pclk window.
+run apb_faults --level brc_top --netlist "$top_netlist" --chains "$top_chains" \
+  --partition-netlist "$netlist" --partition-chains "$chains" --tester-fault late_apb_scan_in --tester-fault early_apb_strobe
+check "late scan_in[8] and early scan_out[8] strobe fail on apb_scan_in and apb_scan_out alone" \
+  '[ $status -ne 0 ] &&
+   grep -q "^FAIL scan_shift brc_top timing apb_scan_in: 1 of [0-9]* changes violate" "$test_dir/apb_faults.log" &&
+   grep -q "^FAIL scan_shift brc_top timing apb_scan_out: 1 of [0-9]* strobes violate" "$test_dir/apb_faults.log" &&
+   [ $(grep -c "^  scan_in\[8\] .*, setup needs 6000 ps$" "$test_dir/apb_faults.log") -eq 1 ] &&
+   [ $(grep -c "^  scan_out\[8\] .*, needs 6000 ps$" "$test_dir/apb_faults.log") -eq 1 ] &&
+   [ $(grep -c "^PASS scan_shift brc_top timing" "$test_dir/apb_faults.log") -eq 6 ] &&
+   [ $(grep -c "^PASS scan_shift brc_top chain" "$test_dir/apb_faults.log") -eq 9 ]'
 
 # CHECKS THAT CANNOT RUN
 grep -v '^7 377 ' "$chains" > "$test_dir/short_chains.txt"
