@@ -17,9 +17,10 @@ bench:
 	signoff run signoff/brc_top.toml --only design,bench --out build/signoff/bench
 
 # SIGN-OFF CHECKS THAT CI RUNS
+# Each level writes its own folder, apart from that of a whole sign-off run.
 signoff-check:
-	signoff run signoff/brc_way.toml --only lock,design,bench,mutants,coverage
-	signoff run signoff/brc_top.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/brc_way.toml --only lock,design,bench,mutants,coverage --out build/signoff/check_way_function
+	signoff run signoff/brc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/check_top_function
 
 # CI ENTRY
 test ci:
