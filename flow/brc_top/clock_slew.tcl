@@ -171,6 +171,8 @@ namespace eval ::clock_slew {
         incr resized
       }
     }
+    # Timing repair follows directly, and the estimate must know the sizes.
+    estimate_parasitics -$parasitics
     utl::info FLW 987 [format "%s: %d clock drivers sized up and %d repeaters added for %.0f ps of slew at SS, %d nets left over" \
       $label $resized $repeaters $limit_ps [llength $left]]
     foreach line $left {
