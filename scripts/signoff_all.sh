@@ -27,9 +27,11 @@ step() {
 }
 
 # Only SIGNOFF PASS counts. OPEN leaves failures that signoff/pending lists.
+# Each run writes its figures to runs/signoff.csv, against which sign-off's
+# record item holds the documents.
 signoff_level() {
   local level=$1 jobs=$2
-  signoff run "signoff/$level.toml" -j "$jobs" | tee "build/signoff_all/$level.verdict"
+  signoff run "signoff/$level.toml" --record -j "$jobs" | tee "build/signoff_all/$level.verdict"
   grep -q "^SIGNOFF PASS" "build/signoff_all/$level.verdict"
 }
 
