@@ -171,8 +171,11 @@ namespace eval ::clock_slew {
         incr resized
       }
     }
-    # Timing repair follows directly, and the estimate must know the sizes.
-    estimate_parasitics -$parasitics
+    # After the tree, timing repair follows directly, and the estimate must
+    # know the sizes. On global routes the stage routes again after this step.
+    if {$parasitics eq "placement"} {
+      estimate_parasitics -placement
+    }
     utl::info FLW 987 [format "%s: %d clock drivers sized up and %d repeaters added for %.0f ps of slew at SS, %d nets left over" \
       $label $resized $repeaters $limit_ps [llength $left]]
     foreach line $left {

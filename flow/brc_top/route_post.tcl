@@ -9,12 +9,6 @@ set ::balance::parasitics global_routing
 set ::balance::moves 0
 ::balance::run grt
 
-# CLOCK SLEW
-# As after the tree (clock_slew.tcl), with the global routes' parasitics, and
-# ahead of timing repair for the same reason.
-source [file join [file dirname [info script]] clock_slew.tcl]
-::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route" grt global_routing
-
 # TIMING REPAIR ON GLOBAL ROUTES
 # Long data wires are buffered at TOP_MAX_WIRE_UM. In brc_top_signoff_4 a
 # BUFx3 from placement drove 192 um to one AO21 pin in u_issue and read
@@ -58,6 +52,14 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
 if {[llength $balance_pins]} {
   unset_clock_uncertainty -hold $balance_pins
 }
+
+# CLOCK SLEW
+# Drivers only, with the global routes' parasitics. The repeaters went in
+# after the tree. A cell resized on the global routes outside the resizer's
+# incremental session stops the next repair with EST-0104, so this step comes
+# after timing repair, and the eco stage's hold step covers what it moves.
+source [file join [file dirname [info script]] clock_slew.tcl]
+::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route" "" global_routing
 
 detailed_placement
 global_route -congestion_iterations 30 \
