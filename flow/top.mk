@@ -80,10 +80,12 @@ TOP_CTS_INPUTS = build/brc_top/stamps/place constraints/brc_top.flow.sdc \
 TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk route_pre.tcl route_post.tcl cts_balance.tcl \
                    clock_slew.tcl clock_report.tcl)
 TOP_ECO_INPUTS = build/brc_top/stamps/final flow/brc_top/eco.mk flow/common/eco_timing.tcl flow/common/eco_hold.tcl \
+                 flow/common/clock_gate_liberty.tcl \
                  $(addprefix flow/brc_top/,final.mk final_timing.tcl) \
                  constraints/brc_top.flow.sdc constraints/brc_top.func.sdc constraints/brc_top.shift.sdc
 TOP_VIEWS_INPUTS = build/brc_top/stamps/eco flow/common/views_liberty.tcl flow/brc_top/views_abstract.tcl
 TOP_FINAL_INPUTS = build/brc_top/stamps/route $(addprefix flow/brc_top/,final.mk final_timing.tcl) \
+                   flow/common/clock_gate_liberty.tcl \
                    constraints/brc_top.func.sdc constraints/brc_top.shift.sdc
 
 # STAGE OUTPUTS

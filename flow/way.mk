@@ -32,7 +32,7 @@ WAY_CTS_INPUTS = build/brc_way/stamps/place \
 WAY_ROUTE_INPUTS = build/brc_way/stamps/cts \
                    $(addprefix flow/brc_way/,route.mk route_pre.tcl route_post.tcl)
 WAY_FINAL_INPUTS = build/brc_way/stamps/route \
-                   $(addprefix flow/brc_way/,final.mk final_timing.tcl) \
+                   $(addprefix flow/brc_way/,final.mk final_timing.tcl) flow/common/clock_gate_liberty.tcl \
                    constraints/brc_way.func.sdc constraints/brc_way.shift.sdc
 WAY_VIEWS_INPUTS = build/brc_way/stamps/eco \
                    $(addprefix flow/brc_way/,views_liberty.tcl views_abstract.tcl)
@@ -123,7 +123,8 @@ WAY_ECO_RESULTS = $(WAY_WORK)/results/asap7/brc_way/eco
 WAY_ECO_REPORTS = $(WAY_WORK)/reports/asap7/brc_way/eco
 WAY_ECO_INPUTS = build/brc_way/stamps/route \
                  $(addprefix flow/brc_way/,eco.mk final.mk final_timing.tcl) flow/common/eco_timing.tcl \
-                 flow/common/eco_hold.tcl constraints/brc_way.flow.sdc constraints/brc_way.func.sdc \
+                 flow/common/eco_hold.tcl flow/common/clock_gate_liberty.tcl constraints/brc_way.flow.sdc \
+                 constraints/brc_way.func.sdc \
                  constraints/brc_way.shift.sdc
 WAY_ECO_OUTPUTS = $(addprefix $(WAY_ECO_RESULTS)/,5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc \
                     6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds) \

@@ -6,10 +6,14 @@ set mode $::env(TOP_MODE)
 set results $::env(RESULTS_DIR)
 set report_file [file join $::env(REPORTS_DIR) 6_signoff_$mode.rpt]
 
+# The sequential libraries are read without the clock gates' arc condition
+# (flow/common/clock_gate_liberty.tcl), so that shift times the registers
+# behind held gates as sign-off does.
+source [file join [file dirname [info script]] .. common clock_gate_liberty.tcl]
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
+    read_liberty -corner $corner [::clock_gate_liberty::file $lib [file join $::env(OBJECTS_DIR) liberty]]
   }
 }
 read_db [file join $results 6_final.odb]
