@@ -75,7 +75,7 @@
       "+test=both_resets +seed=1",
       "+test=random +seed=1",
       "+test=table",
-      "+test=registers"
+      "+test=registers,collisions"
     ],
     "timescale": "1ns/1ps"
   },

@@ -337,7 +337,8 @@ reset.
    * - C3
      - Lookup and WRITE on one entry, different keys.
      - Old entry whole when T < Q, new entry whole when T > Q.
-     - Not covered yet.
+     - Bench `+test=collisions`, case C3 (the evicted key in every slot from P + 1
+       to Q - 1 and at Q + 1, the new key at Q + 2, each mask exact).
    * - C4
      - Two misses of one key, also with the queue full.
      - The first is queued, later ones merge, and a merge goes ahead of a drop.
@@ -348,9 +349,11 @@ reset.
      - FILL after edge T + 9 decides. A miss with FILL = 0 is neither queued nor
        counted in MERGES or DROPS. Queued keys still install. A CTRL write always
        loads FILL, 0x3 flushes and keeps filling.
-     - Bench `+test=queue` (misses with FILL = 0 are not queued). A FILL change in
-       flight, keys queued before FILL is cleared and a flush written as 0x2 are not
-       covered yet.
+     - Bench `+test=queue` (misses with FILL = 0 are not queued) and
+       `+test=collisions`, case C5 (a key queued on a stalled link installs after FILL
+       is cleared while new misses are neither queued nor counted, and a flush
+       written as 0x2 reads back 0 and later misses make no request). A FILL change
+       in flight is not covered yet.
    * - C6
      - Hit's age update and a WRITE's ageing on one entry.
      - Applied at T + 6 and Q + 4, and the WRITE's update wins at one edge.
@@ -365,8 +368,9 @@ reset.
      - A WRITE in slot Q ≤ A - 1 is made, hit from Q + 1 to A - 1 and then cleared.
        It counts in INSTALLS only if Q ≤ A - 10. No op of an abandoned key takes a
        slot from A on.
-     - Bench `+test=flush` (R3, the flush stepped over the install). The INSTALLS
-       boundary at A - 10 is not covered yet.
+     - Bench `+test=flush` (R3, the flush stepped over the install) and
+       `+test=collisions`, case C8 (the WRITE stepped across A - 10, hits from Q + 1
+       to A - 1 and INSTALLS exact).
    * - C9
      - Lookups against the flush slot.
      - Up to A - 1 the old table, from A on the flushed one.
@@ -381,7 +385,8 @@ reset.
      - Flush against misses in flight.
      - Misses of lookups sampled from A - 9 to A are discarded and not counted in
        MERGES or DROPS.
-     - Not covered yet.
+     - Bench `+test=collisions`, case C11 (a new key in every slot across the flush
+       with the link stalled, MISSES, MERGES and DROPS exact).
    * - C12
      - Flush and a presented link request.
      - The request stays until accepted, and its response is dropped and counted.
@@ -390,12 +395,15 @@ reset.
      - Flush and the live request's response.
      - Dropped and counted when accepted at A or later, used when accepted up to
        A - 1.
-     - Not covered yet.
+     - Bench `+test=collisions`, case C13 (the response stepped from A - 3 to A + 3,
+       FT_UNEXP exact, the key resolved afresh after the flush).
    * - C14
      - Tag timeout and a late response.
      - Retry after X + 130 at the earliest under the next free tag. A late answer is
        dropped and counted unless its tag is live again.
-     - Not covered yet.
+     - Bench `+test=collisions`, case C14 (retry accepted at X + 131 under the next
+       tag, the late answer at X + 140 dropped while the retry is live, answers at
+       X + 128 used and at X + 129 dropped).
    * - C15
      - Core reset and a presented link request.
      - Transfers up to L4, `ft_req_valid` low after L4, an accepted request's answer
@@ -412,8 +420,9 @@ reset.
      - Core reset and lookups in flight.
      - Results up to the lookup sampled at L1 - 6, none for L1 - 5 to L4, lookups
        from L5 to E4 ignored.
-     - Bench `+test=core_reset` (results in flight may be lost). The exact edges are
-       not covered yet.
+     - Bench `+test=core_reset` (results in flight may be lost) and
+       `+test=collisions`, case C17 (a lookup in every slot across the reset, the
+       result port checked in every cycle).
    * - C18
      - Reset release and the first lookup.
      - First lookup accepted at E5, at E1 in test mode.
@@ -449,11 +458,12 @@ reset.
      - Uncorrectable entry read in back-to-back slots.
      - Invalidated at T + 6. The next two slots also read it as uncorrectable and
        count in UNCORR.
-     - Not covered yet.
+     - Bench `+test=collisions`, case C24 (four lookups in a row and one more six
+       slots after the first, UNCORR exact).
    * - C25
      - Uncorrectable entry in one way while another way hits.
      - Hit from the other way, counted in UNCORR.
-     - Not covered yet.
+     - Bench `+test=collisions`, case C25.
    * - C26
      - Single-bit error and repeated lookups.
      - Corrected and counted on every read, never written back.
@@ -463,8 +473,10 @@ reset.
      - The WRITE of slot Q takes INJECT as it stands after Q. ARM clears at Q + 1,
        also when a flush then clears the entry. An error not yet taken stays armed
        through a flush.
-     - Bench `+test=ecc` and `+test=registers` (arming, ARM cleared by the WRITE).
-       The same-edge and flush cases are not covered yet.
+     - Bench `+test=ecc` and `+test=registers` (arming, ARM cleared by the WRITE),
+       `+test=collisions`, case C27 (a flush four slots after the armed WRITE, and a
+       flush ahead of the armed key's PROBE). An INJECT write that the core makes
+       at Q or Q + 1 is not covered yet.
    * - C28
      - Counter and STATUS reads against updates.
      - A read at A includes counts up to A - 1, each counter at its fixed delay.
@@ -494,4 +506,5 @@ reset.
      - The PROBE invalidates it, and the victim choice counts it as invalid. The
        RTL counted it as valid with its age, against the reference model, until
        this review found it.
-     - Not covered yet.
+     - Bench `+test=collisions`, case C33 (the clean keys of the other seven ways
+       must survive the install).
