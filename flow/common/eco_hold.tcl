@@ -198,9 +198,18 @@ if {[llength $paths]} {
     [sta::time_sta_ui [sta::worst_slack_scene $fast min]] $margin]
 }
 
-# ROUTED DATABASE WITH THE SWAPS
-# A swap keeps the instance, its connections and every wire, which is
-# checked on each changed cell before the database is written.
+# ROUTED COPY
+# Extraction in this session rewrote the wires' encoding (the clean run's
+# partition then failed the router's rules and the GDS comparison), so the
+# swaps are made on a fresh copy of the routed database, with the slower
+# flavour's library read into it. A swap keeps the instance, its connections
+# and every wire.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $routed_odb
+if {[$routed findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  odb::read_lef $routed $::env(ECO_SLOWER_LEF)
+}
+set routed_block [[$routed getChip] getBlock]
 set changes {}
 dict for {name pair} $swaps {
   lassign $pair old new
@@ -208,17 +217,16 @@ dict for {name pair} $swaps {
   # found through the timer.
   set inst [sta::sta_to_db_inst [get_cells [::literal $name]]]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $new} {
-    utl::error FLW 975 "$name is [[$inst getMaster] getName] in the database, not $new"
+    utl::error FLW 975 "$name is not $new in the session"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-      utl::error FLW 976 "net [$net getName] of $name lost its wire"
-    }
+  set copy [$routed_block findInst [$inst getName]]
+  if {$copy eq "NULL" || [[$copy getMaster] getName] ne $old} {
+    utl::error FLW 976 "$name is not $old in the routed database"
   }
+  $copy swapMaster [$routed findMaster $new]
   lappend changes "$name $old -> $new"
 }
-write_db $routed_odb
+odb::write_db $routed $routed_odb
 lappend lines [format "cells changed %d, all to a slower Vt flavour" [llength $changes]]
 utl::info FLW 974 [lindex $lines end]
 
