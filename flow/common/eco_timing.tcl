@@ -84,6 +84,15 @@ foreach inst [$block getInsts] {
 }
 set connections [::connections $block]
 
+# HOLD BUFFERS
+# A faster hold buffer only costs hold, and the resizer takes BUFx4 for a Vt
+# swap of HB4xp67 although its pins differ (the clean run's top stopped on
+# hold19641), so the hold buffers stay as they are.
+set hold_buffers [get_cells -quiet -filter "ref_name=~HB*"]
+if {[llength $hold_buffers]} {
+  set_dont_touch $hold_buffers
+}
+
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -sequence $::env(ECO_SETUP_SEQUENCE) -skip_last_gasp -verbose
