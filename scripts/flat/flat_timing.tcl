@@ -28,6 +28,22 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 if {[catch {link_design brc_top} message]} {
   fail "link_design: $message"
 }
+
+# CELLS WITHOUT A VIEW
+# The linker makes a black box of a cell that no library holds, and every
+# path through it drops out of timing, so one such cell fails the run.
+set black_boxes {}
+set leaves [sta::network_leaf_instance_iterator]
+while {[$leaves has_next]} {
+  set inst [$leaves next]
+  if {[$inst liberty_cell] eq "NULL"} {
+    lappend black_boxes "[get_full_name $inst] ([[$inst cell] name])"
+  }
+}
+$leaves finish
+if {[llength $black_boxes]} {
+  fail "[llength $black_boxes] cells have no Liberty view, for example [lrange $black_boxes 0 2]"
+}
 foreach partition $partitions {
   set cell [get_cells -quiet $partition]
   if {[llength $cell] != 1 || [get_property $cell ref_name] ne "brc_way"} {

@@ -34,7 +34,9 @@ for corner in slow fast; do
   # files a gate held open, as in shift, passes no rising edge, and every
   # register behind it drops out of timing.
   libs=""
-  for lib in "$libs_dir"/asap7sc7p5t_*_{LVT,SLVT}_${kit}_nldm_*.lib*; do
+  # The kit's own library dates, which leaves out its later second SIMPLE
+  # RVT file and the multi-bit flop stand-ins.
+  for lib in "$libs_dir"/asap7sc7p5t_*_{LVT,SLVT,RVT}_${kit}_nldm_2[12]*.lib*; do
     mended=$top_run/liberty$(dirname "$(realpath "$lib")")/$(basename "$lib")
     if [ -f "$mended" ]; then
       lib=$mended
