@@ -33,7 +33,7 @@ if {[catch {link_design brc_top} message]} {
 # The linker makes a black box of a cell that no library holds, and every
 # path through it drops out of timing, so one such cell fails the run.
 set black_boxes {}
-set leaves [sta::network_leaf_instance_iterator]
+set leaves [sta::leaf_instance_iterator]
 while {[$leaves has_next]} {
   set inst [$leaves next]
   if {[$inst liberty_cell] eq "NULL"} {
