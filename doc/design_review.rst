@@ -11,8 +11,8 @@ fixed plan gave S1 to S4.
 Bench runs are named by their `+test=` argument, model tests live in
 model/test_*.py, Murphi models in model/murphi/, and flow runs are recorded in
 runs/. The Murphi results are kept in the model-checking note. The latest
-whole sign-off runs are brc_way_signoff_4 (SIGNOFF PASS) and brc_top_signoff_4
-(SIGNOFF FAIL on the misses listed in rows F1, F2 and F6).
+whole sign-off runs are those of the clean build (runs/brc_clean_run_1.rst):
+brc_way_signoff_6 (SIGNOFF PASS) and brc_top_signoff_5.
 
 First review
 ------------
@@ -243,12 +243,12 @@ Faults found in the first full pass
        to 20 ps on the global routes, with the hold buffers HB1xp67 to HB4xp67
        freed. A routed ECO placed 35 buffers in brc_top_route_1 but its detailed
        route did not converge.
-     - brc_top_signoff_1 to 3, slack items. In brc_top_route_3 the clock pins
-       of the leaves that the balance step changed get 20 ps more hold
-       uncertainty in that repair. brc_top_signoff_4 misses by 0.8 ps at FF
-       on one func path and by 11.5 ps on 14 shift paths behind clock gates
-       that the flow does not time in shift (open). Flat timing on run 4
-       passes across the boundary.
+     - brc_top_signoff_1 to 4, slack items (run 4: -0.8 ps func and -11.5 ps
+       shift at FF). The shift misses came from clock drivers sized after hold
+       repair and a 288 um clock wire that the global routes misjudged
+       (runs/brc_top_closure_trials_1.rst). Clock slew is now repaired first,
+       with repeaters, and the eco stage swaps data cells to RVT on the paths
+       left under 8 ps. brc_top_signoff_5 passes slack (hold +5.0 ps at FF).
    * - F2
      - The west input registers (`u_ingress`) are clocked 57 ps before the mean
        register arrival at SS behind their clock gate, and the lone
@@ -259,8 +259,9 @@ Faults found in the first full pass
        mean (input hold needs the lead) and moves `c1_valid` onto the gate's
        clock net behind a chain of buffers.
      - brc_top_signoff_1 to 3, clocks item (38.8 ps in run 3).
-       brc_top_signoff_4 reads 48.3 ps at SS, since its extracted tree ran
-       39 ps faster than the global routes that set the lead (open).
+       brc_top_signoff_4 read 48.3 ps at SS, since its extracted tree ran
+       39 ps faster than the global routes that set the lead. The lead is now
+       15 ps, and brc_top_signoff_5 passes the clocks item.
    * - F3
      - The top's VDD grid drops 60 mV (8.6%) at the spine's south edge
        (269, 133 um) with every partition charged at 42 mW, while VSS passes.
@@ -298,10 +299,36 @@ Faults found in the first full pass
        runs SS and FF only, and one leaf reached 70.5 ps.
      - medium
      - Clock drivers are sized up where clock pins see over 75 ps at SS
-       (flow/brc_top/clock_slew.tcl). Leaves whose slew comes from the wire
-       need a split or a repeater, which the step does not do yet.
+       (flow/brc_top/clock_slew.tcl), and after the tree a net that is still
+       over the limit behind a BUFx16f gets repeaters halfway along its wire
+       (6 in brc_top_route_4).
      - brc_top_signoff_3 (70.5 ps, 6 pins); brc_top_signoff_4 (74.8 ps, 8 pins
-       on the issue write gate's leaf, open).
+       on the issue write gate's leaf); brc_top_signoff_5 passes.
+   * - F7
+     - The victim choice counted a candidate that the PROBE found
+       uncorrectable as valid with its age, so a good entry was evicted and
+       the invalidated one stayed empty (collision review, C33).
+     - low
+     - The merge clears the entry-valid bit of an uncorrectable candidate
+       (77b2d4d), as the reference model has it.
+     - Bench `+test=collisions`, case C33, which fails on the RTL before the
+       fix.
+   * - F8
+     - The eco hold step wrote its session's database after extraction, which
+       rewrote every wire's encoding, and the partition failed routing, DRC
+       and LVS (brc_way_signoff_5).
+     - high
+     - The swaps are made on a fresh copy of the routed database (c644afb).
+     - brc_way_signoff_6 passes routing, DRC and LVS.
+   * - F9
+     - The flow's own shift timing read the kit's clock gate Liberty, whose
+       arc condition leaves every register behind a held gate unclocked (121
+       of 3,035 partition registers clocked in shift).
+     - medium
+     - The flow's final timing reads the sequential Liberty without that
+       condition, as sign-off does (flow/common/clock_gate_liberty.tcl).
+     - Partition shift hold at FF reads 10.0 ps with it, 14.7 ps without
+       (runs/brc_clean_run_1.rst). Not yet in a whole run.
 
 Collisions at the ports
 -----------------------

@@ -19,3 +19,8 @@ brc_way_signoff_3,brc_way,e9a77ce,signoff,11.3,0.0,3.7,0,0,3440.3,26655,"SIGNOFF
 brc_way_signoff_4,brc_way,72c1d97,signoff,11.3,0.0,3.7,0,0,3440.3,26655,"SIGNOFF PASS recorded; mutants 29 of 30 and 19 of 20 with the ecc run's exact counts; clock trunk rule 421 open"
 brc_top_route_3,brc_top,3f01b62,views,27.6,0.0,-0.8,0,0,6153.3,43524,"new machine, 12 threads; clock drivers sized for slew, 28 ps hold uncertainty on the balance step's 106 changed leaf pins; FF hold -0.8 ps on one endpoint; 0 Vt swaps; clock trunk rule 1263"
 brc_top_signoff_4,brc_top,72c1d97,signoff,27.6,0.0,-11.5,0,0,6164.6,43524,"SIGNOFF FAIL: stale pending rows (structure, equiv, rtl, power, ir, levels now pass), data slew 2 pins, hold -0.8 ps func FF and -11.5 ps shift FF, port skew 48.3 ps at SS, clock slew 74.8 ps at TT; IR 1.30%; mutants 30/30, 20/20; DRC and LVS pass; recorded"
+brc_way_eco_3,brc_way,1e287c1,views,11.3,0.0,10.0,0,0,3440.3,26655,"clean run 1 at 8 threads; eco hold step 37 RVT swaps (FF hold +3.8 to +10.0 ps); its first database failed routing, DRC and LVS (session database written after extraction); eco and views again at 4 threads on branch run1 (5db9035), same swaps; clock trunk rule 429"
+brc_way_signoff_5,brc_way,1e287c1,signoff,11.3,0.0,9.9,0,14935,3440.3,26655,"SIGNOFF FAIL: routing (corner spacing M2 to M6), DRC (V1 enclosure, M2/M3 corner spacing) and LVS (6 wires missing from the GDS) from the eco hold step's database write; everything else passed; recorded"
+brc_way_signoff_6,brc_way,5db9035,signoff,11.3,0.0,9.9,0,0,3440.3,26655,"SIGNOFF PASS recorded; hold 9.9 ps at FF; mutants 29 of 30 and 19 of 20; IR 0.50%; port skew 41.1 ps"
+brc_top_route_4,brc_top,305c0a0,views,15.7,0.0,5.0,0,0,6528.9,44759,"clean run 1 on branch run1 (1e287c1 with the eco fixes 5db9035 and 305c0a0), 12 threads; 6 clock repeaters after the tree; GRT setup -9.3 ps, routed +9.4 ps, eco setup swap +15.7 ps; eco hold 86 RVT swaps (FF hold -7.8 to +5.0 ps); register skew 219.2 ps at SS; antenna 0"
+brc_top_signoff_5,brc_top,305c0a0,signoff,15.4,0.0,5.0,0,0,6540.1,45016,"SIGNOFF FAIL only on the stale pending rows of slack, clocks and electrical, which nothing fails under; DRC, LVS, routing, IR (1.30/1.32%), equivalence pass; port skew 22.5 ps, clock slew 55.3 ps at TT; mutants 30/30, 20/20; recorded"

@@ -1,19 +1,19 @@
 name,figure,value
 brc_top,bench_latency_cycles,10
 brc_top,bench_lookups_per_cycle,1
-brc_top,cell_area_um2,6164.56
+brc_top,cell_area_um2,6540.14
 brc_top,core_area_um2,256801
 brc_top,die_area_um2,259200
 brc_top,excepted_endpoints,7189
 brc_top,exceptions,20
-brc_top,hold_slack_ns,-0.01148
+brc_top,hold_slack_ns,0.004953
 brc_top,max_delays_ns,10.952
 brc_top,period_ns,0.952
-brc_top,power_mw,359.228
-brc_top,setup_slack_ns,0.027571
-brc_top,synth_cells,27663
+brc_top,power_mw,359.662
+brc_top,setup_slack_ns,0.015364
+brc_top,synth_cells,27618
 brc_top,timed_endpoints,26378
-brc_top,wire_length_um,992055
+brc_top,wire_length_um,992132
 brc_way,bench_latency_cycles,10
 brc_way,bench_lookups_per_cycle,1
 brc_way,cell_area_um2,3440.31
@@ -21,9 +21,9 @@ brc_way,core_area_um2,21275.5
 brc_way,die_area_um2,21916.8
 brc_way,excepted_endpoints,0
 brc_way,exceptions,4
-brc_way,hold_slack_ns,0.003699
+brc_way,hold_slack_ns,0.009936
 brc_way,period_ns,0.952
-brc_way,power_mw,42.184
+brc_way,power_mw,42.1838
 brc_way,setup_slack_ns,0.011283
 brc_way,synth_cells,22468
 brc_way,timed_endpoints,14004

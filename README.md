@@ -8,26 +8,26 @@ downstream forwarding table and installed into an 8-way skewed-associative table
 of 4,096 entries without stopping lookups. It is built on ASAP7 at 1.05 GHz as
 eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
-![Routed top with the eight way partitions (run brc_top_route_3)](runs/brc_top_route.png)
+![Routed top with the eight way partitions (run brc_top_route_4)](runs/brc_top_route.png)
 
-**The design is not signed off.** Both levels are built at full size to GDS
-on the planned floorplan (eight ways, 48 SRAMs, die 720 x 360 um) and have had
-whole `signoff` runs. The partition gives SIGNOFF PASS (brc_way_signoff_4).
-The top (brc_top_route_3, sign-off run brc_top_signoff_4) now passes
-equivalence with the RTL and the synthesised netlist, structure, power, IR
-drop (1.30%), DRC, LVS, gate-level simulation, coverage and mutants, but
-fails on three groups of small misses that each need a buffer in the routed
-database: hold at FF (-0.8 ps on one func path, -11.5 ps on 14 shift paths
-that the flow does not time), the port-register skew at SS (48.3 ps against
-47.6 ps), clock slew at TT on one leaf (74.8 ps against 60 ps) and data slew
-on two pins. The clock trunk layer rule is not met at either level. The trial
-synthesis (runs/trial_synthesis.rst) keeps eight ways. Open items are listed
-below and in `signoff/pending`.
+**The design is not signed off.** Both levels were rebuilt to GDS from a clean
+clone in the first whole `make signoff` of closure (runs/brc_clean_run_1.rst),
+on the planned floorplan (eight ways, 48 SRAMs, die 720 x 360 um). The run
+was restarted on flow faults that it found, and the partition's eco and views
+stages ran a second time in it, so it does not yet count as the single clean
+run. The partition gives SIGNOFF PASS (brc_way_signoff_6). The top
+(brc_top_signoff_5) now meets setup, hold in both modes, port-register skew,
+clock slew and data slew: its slack, clocks and electrical items failed only
+on the pending rows that these misses had opened, which are removed. Its verdict is still SIGNOFF FAIL, on those three stale rows alone, and DRC, LVS, IR drop, equivalence and the rest pass.
+The clock trunk layer rule is not met at either level (421 and 1,366
+segments). Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Slack figures are at SS for setup and FF for hold unless stated, in the
-sign-off SDCs, on extracted parasitics.
+sign-off SDCs, on extracted parasitics. The runs of the clean build were made
+from branch `run1` of that record (1e287c1 with the eco fixes 5db9035 and
+305c0a0).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -35,29 +35,32 @@ sign-off SDCs, on extracted parasitics.
 | latency | at most 12 cycles | 10 | bench `test=workload`, d639fc1 |
 | way setup, placed (ideal clocks) | within 5% of 952 ps | +43.5 ps | brc_way_place_1, c9092f1 |
 | top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 |
-| way setup / hold, routed | 0 / 0 | +11.3 ps / +3.7 ps | brc_way_signoff_4, 72c1d97 |
-| top setup / hold, routed | 0 / 0 | +27.6 ps at SS / -0.8 ps at FF (1 endpoint, missed); shift hold -11.5 ps at FF (missed) | brc_top_signoff_4, 72c1d97 |
-| top port-register skew | 47.6 ps | 48.3 ps at SS (missed), 36.8 ps at TT, 29.7 ps at FF | brc_top_signoff_4 |
+| way setup / hold, routed | 0 / 0 | +11.3 ps / +9.9 ps (func and shift) | brc_way_signoff_6, 5db9035 |
+| top setup / hold, routed | 0 / 0 | +15.4 ps at SS / +5.0 ps at FF, func and shift | brc_top_signoff_5, 305c0a0 |
+| top port-register skew | 47.6 ps | 22.5 ps | brc_top_signoff_5 |
+| top clock slew | 60 ps at TT | 55.3 ps | brc_top_signoff_5 |
 | placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 |
-| routed cells, all levels | | 8 x 26,655 + 43,524 = 256,764 | brc_way_eco_2, brc_top_route_3 |
-| SLVT share | at most 35% | 0.44% way, 0.66% top | `make check-targets-way`, `check-targets-top` on brc_way_eco_2, brc_top_route_3 |
-| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, `make check-targets-way` on brc_way_eco_2 |
-| router violations | 0 | 0 (way), 0 (top) | brc_way_eco_2, brc_top_route_3 |
-| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_4, brc_top_signoff_4 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,263, 0, 0 (top, missed) | `make rules-count` on brc_way_eco_2, brc_top_route_3 |
-| static IR drop, way | 1% | 0.50% (VSS), estimate: SRAMs at 3 mW | brc_way_signoff_4 |
-| static IR drop, top | 2% | 1.30% (VDD), 1.28% (VSS) | brc_top_signoff_4 |
-| static IR drop, both levels | 3% | VDD 1.75%, VSS 1.78% | `make check-targets-top` on `signoff run --only lock,design,power,ir` after brc_top_signoff_4 |
-| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_4 |
-| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_4 |
-| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 98.4 / 95.9% | brc_way_signoff_4, brc_top_signoff_4 |
-| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages) | `make scan-shift-way`, `scan-shift-top` on brc_way_eco_2, brc_top_route_3 |
-| four-state run after reset | no unknown control output | pass, 1,834 cycles | `make fourstate`, 72c1d97 |
-| whole sign-off, both levels | SIGNOFF PASS | PASS (way), FAIL (top) | brc_way_signoff_4, brc_top_signoff_4 |
-| flat timing | 0 | func setup +11.3 ps at SS; hold +9.6 ps at SS, -10.7 ps at FF on the `ft_rsp_fbm` inputs (missed); across the boundary setup +30.8 ps, hold +9.6 ps | `make flat-timing` on brc_top_signoff_4 |
+| routed cells, all levels | | 8 x 26,655 + 44,759 = 257,999 | brc_way_eco_3, brc_top_route_4 |
+| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_6, brc_top_signoff_5 (goals) |
+| SLVT share | at most 35% | 0.44% way, 0.5% top | `make check-targets-way`, brc_top_route_4 report |
+| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, brc_way_signoff_6 |
+| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_3, brc_top_route_4 |
+| DRC and LVS (sign-off) | pass | way pass; top pass, LVS pass | brc_way_signoff_6, brc_top_signoff_5 |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,366, 0, 0 (top, missed) | `make rules-count` on brc_way_eco_3, brc_top_route_4 |
+| static IR drop, way | 1% | 0.50% | brc_way_signoff_6 |
+| static IR drop, top | 2% | 1.30% (VDD), 1.32% (VSS) | brc_top_signoff_5 |
+| static IR drop, both levels | 3% | VDD 1.75%, VSS 1.82% | `make check-targets-top` on brc_top_signoff_5 |
+| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_6 |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_5 |
+| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 98.4 / 95.9% | brc_way_signoff_6, brc_top_signoff_5 |
+| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top` on the clean run |
+| four-state run after reset | no unknown control output | pass, 1,834 cycles | `make fourstate` on the clean run |
+| whole sign-off, both levels | SIGNOFF PASS | PASS (way), FAIL on stale pending rows only (top) | brc_way_signoff_6, brc_top_signoff_5 |
+| flat timing | 0 | pass: setup +11.3 ps at SS, hold +3.1 ps at FF (func and shift); across the boundary setup +71.1 ps at SS, hold +3.1 ps at FF | `make flat-timing` on brc_top_signoff_5 and brc_way_signoff_6 |
 
 Figures that rest on the SRAM's typical-only timing view or on the
-partitions' Liberty views are estimates.
+partitions' Liberty views are estimates. The bench that the clean run signed
+off is that of 1e287c1; the collision cases of the registers run came after it.
 
 ## Layout of the repository
 
@@ -82,11 +85,12 @@ rumur (Debian package `rumur`).
 
 ## Commands
 
-The test command is `make test` (what CI runs through `.ci/run`). It runs the
-model tests, the rule and floorplan check tests, `signoff run --only
-lock,design,bench,mutants,coverage` at both levels, the partition's flow through placement
-with its floorplan check and `signoff run --early`, and the top's synthesis with
-`signoff run --early` on its netlist.
+The test command is `make test` (what CI runs through `.ci/run`). It runs, side
+by side, the model tests with the rule and floorplan check tests, `signoff run
+--only lock,design,bench,mutants,coverage` at each level (`-j 4` for the
+partition, `-j 6` for the top), and the partition's flow through placement with
+its floorplan check and `signoff run --early`, followed by the top's synthesis
+with `signoff run --early` on its netlist.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff` on each and then
 the project's own checks: the three rule counts, the scan shift simulation of
@@ -98,29 +102,24 @@ hand-off views of both levels (LEF, Liberty per corner, netlist, SPEF, SDC,
 GDS) in `build/brc_way/handoff` and `build/brc_top/handoff`. Other targets:
 `make model` (Murphi, outside CI), `make way-place`, `make way-eco`,
 `make top-place`, `make top-eco`, `make fourstate`, `make scan-shift-way`,
-`make flat-timing`.
+`make flat-timing`, `make test-scan` (the scan simulation's own bad-input
+tests, outside CI).
 
 ## Open items
 
-- Top hold: one func path at FF misses by 0.8 ps (every cell LVT), and 14
-  shift paths into the register file's counters miss by up to 11.5 ps at FF.
-  The flow does not time the shift paths behind clock gates whose SE is held,
-  so the shift hold repair must time them through the gates.
-- Top port-register skew at SS: 48.3 ps against 47.6 ps. The extracted tree
-  ran 39 ps faster than its global routes, so the ingress gate's 30 ps lead
-  should be set from the extracted mean or made smaller.
-- Top clock slew at TT: the leaf behind the issue write gate reads 74.8 ps
-  against 60 ps. The clock slew step sizes drivers only and needs to split
-  such leaves or add a repeater on long clock wires.
-- Top data slew: two pins in `u_issue` over 320 ps.
-- A routed hold ECO is not available: on a routed database the detailed
-  router routes every net again (runs/brc_top_route_3.rst), so these fixes
-  wait for the next layout run.
-- Flat timing reads -10.7 ps of hold at FF on the `ft_rsp_fbm` inputs, which
-  the top's sign-off passes; the difference in the input reference is not
-  yet explained.
-- The clock trunk layer rule is not met (421 in the way, 1,263 at the top);
-  the cause is in record brc_way_clock_rule_1.
-- The bench takes 42 to 55 s against the 40 s that sign-off notes as slow.
-- The top's flow SDC gives the scan ports, `scan_en`, `test_mode` and the
-  `rst_n` bypass ten-cycle multicycles; the reasons are written in the file.
+- The clock trunk layer rule: 421 segments in the partition and 1,366 at the
+  top, against 0. The partition's flow now routes its trunk nets alone,
+  which removes the M4 runs (382 in runs/brc_way_clock_rule_2.rst, after the
+  clean run). The pin-to-pin links and pin-access jogs remain, and the method
+  has not been carried to the top.
+- The clean run is not yet the single clean `make signoff` that closure asks
+  for. It needs to run once more from one commit, with the trunk change.
+- The top's register arrivals spread over 219 ps at SS (601 to 820 ps), from
+  the gated collect branches that the balance step leaves late. It costs
+  hold buffers at the top (7,390 HB cells) and is recorded in
+  runs/brc_clean_run_1.rst.
+- CI time was measured only for the function checks (16.8 min side by side
+  under load against 23.1 min in turn). A whole CI run on a clean clone with
+  an empty HOME was not measured.
+- The bench takes about 60 s against the 40 s that sign-off notes as slow.
+- Release 1.0 is not made: it waits for a signed-off clean run.
