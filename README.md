@@ -122,4 +122,8 @@ tests, outside CI).
   under load against 23.1 min in turn). A whole CI run on a clean clone with
   an empty HOME was not measured.
 - The bench takes about 60 s against the 40 s that sign-off notes as slow.
+- Two RTL observations from the collision review stand unchanged: the
+  installer's skip path cannot be reached from the ports, so SKIPPED stays 0,
+  and STATUS[7] (flush pending) always reads 0. The interface note states
+  both.
 - Release 1.0 is not made: it waits for a signed-off clean run.
