@@ -33,9 +33,10 @@ signoff:
 	bash scripts/signoff_all.sh
 
 # Hand-off views of both levels: build/brc_way/handoff and build/brc_top/handoff,
-# then their standalone SDCs, the partition's GDS and the read-back checks
+# then their standalone SDCs, the partition's GDS, the rule counters with their
+# reports and the read-back checks
 # (flow/handoff.mk).
-handoff: way-views top-views handoff-sdc handoff-gds handoff-check
+handoff: way-views top-views handoff-sdc handoff-gds handoff-rules handoff-check
 
 -include flow/way.mk
 -include flow/top.mk

@@ -180,17 +180,43 @@ $(HANDOFF_WORK)/readback/views.txt: $(HANDOFF_VIEW_FILES) $(addprefix $(HANDOFF_
 	@mv $@.partial $@
 	@cat $@
 
+# RULE COUNTERS AND REPORTS
+# The counters, their generator and the level's rule files go with its views,
+# and the counts are taken again on the level's final database. A count above
+# zero does not stop the hand-off, since signoff/pending lists it, but a rule
+# that did not evaluate does.
+HANDOFF_RULE_SCRIPTS = $(addprefix $(HANDOFF_ROOT)/scripts/rules/,count_rules.py generate_rules.py rules_common.py)
+HANDOFF_RULE_FILES_brc_way = clock_layers.tcl padding.tcl padded_masters.txt
+HANDOFF_RULE_FILES_brc_top = $(HANDOFF_RULE_FILES_brc_way) m7_reserve.tcl
+
+define handoff_rules
+$(HANDOFF_VIEWS_$(1))/rules/counts.txt: $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF_RULE_SCRIPTS) \
+    $(addprefix $(HANDOFF_ROOT)/build/rules/$(1)/,$(HANDOFF_RULE_FILES_$(1))) | $(HANDOFF_AFTER)
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	cp $(HANDOFF_RULE_SCRIPTS) $(addprefix $(HANDOFF_ROOT)/build/rules/$(1)/,$(HANDOFF_RULE_FILES_$(1))) $$(@D)/
+	-openroad -python -no_init -no_splash -threads 1 -exit $(HANDOFF_ROOT)/scripts/rules/count_rules.py \
+	  --level $(1) --odb $$< --out $$(@D) >$$(@D)/count.log 2>&1
+	@test -f $$@ && test $$$$(grep -c -E '^(clock_trunk_layers|cell_padding|m7_track_reserve) [0-9]+$$$$' $$@) -eq 3 || \
+	  { tail -n 5 $$(@D)/count.log; rm -f $$@; echo "$(1): a rule count did not evaluate"; exit 1; }
+	@cat $$@
+endef
+
+$(foreach level,brc_way brc_top,$(eval $(call handoff_rules,$(level))))
+
 # TARGETS
 HANDOFF_SDCS = $(foreach level,brc_way brc_top,$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode))))
 HANDOFF_COMPARED = $(foreach level,brc_way brc_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                      $(HANDOFF_WORK)/$(level)/$(mode)_$(corner).compared))) \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/readback/$(mode)_$(corner).compared))
 
-.PHONY: handoff-sdc handoff-gds handoff-check
+.PHONY: handoff-sdc handoff-gds handoff-rules handoff-check
 
 handoff-sdc: $(HANDOFF_SDCS)
 
 handoff-gds: $(WAY_HANDOFF)/brc_way.gds
+
+handoff-rules: $(foreach level,brc_way brc_top,$(HANDOFF_VIEWS_$(level))/rules/counts.txt)
 
 handoff-check: $(HANDOFF_COMPARED) $(HANDOFF_WORK)/readback/views.txt
 	@cat $^ >$(HANDOFF_WORK)/summary.txt
