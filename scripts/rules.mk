@@ -13,7 +13,7 @@ TEST_DIR      := $(RULES_DIR)/test
 ORFS_CASE      = $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_VARIANT=base NUM_CORES=$(THREADS) \
                  REPO_DIR=$(REPO_DIR) DONT_USE_CELLS='$(CASE_DONT_USE)'
 
-.PHONY: rules-gen rules-count floorplan-check test-rules test-floorplan
+.PHONY: rules-gen rules-count trunk-segments floorplan-check test-rules test-floorplan
 
 # RULE FILES
 rules-gen:
@@ -27,6 +27,13 @@ rules-count:
 	  --odb $(or $(ODB),$(firstword $(wildcard $(BUILD_DIR)/$(LEVEL)/*/6_final.odb \
 	  $(BUILD_DIR)/$(LEVEL)/results/asap7/$(LEVEL)/*/6_final.odb)),missing.odb) \
 	  --out $(RULES_DIR)/$(LEVEL)
+
+# TRUNK SEGMENTS BY KIND
+# Sorts the clock trunk segments of the last count, on the database that it
+# counted, into pin links, pin access jogs and runs.
+trunk-segments:
+	cd $(REPO_DIR) && $(RUN_PYTHON) $(REPO_DIR)/scripts/rules/sort_trunk_segments.py \
+	  --violations $(RULES_DIR)/$(LEVEL)/violations.txt
 
 # FLOORPLAN AND SCAN TARGETS
 PLACED_ODB = $(or $(ODB),$(firstword $(wildcard $(BUILD_DIR)/$(LEVEL)/*/3_place.odb \
