@@ -145,6 +145,9 @@ namespace eval ::clock_slew {
           replace_cell $cell $bigger
         }
         if {[worst_load_slew $net] > $limit_ps} {
+          # insert_buffer stops with EST-0104 on an estimate that predates a
+          # replace_cell, so the estimate is made again first.
+          estimate_parasitics -$parasitics
           incr repeaters [add_repeaters $net $limit_ps $stage]
           if {[get_property $cell ref_name] ne $original} {
             incr resized
