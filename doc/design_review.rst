@@ -383,8 +383,10 @@ reset.
        in flight is not covered yet.
    * - C6
      - Hit's age update and a WRITE's ageing on one entry.
-     - Applied at T + 6 and Q + 4, and the WRITE's update wins at one edge.
-     - Not covered yet.
+     - Applied at T + 6 and Q + 4, and the WRITE's update wins at one edge, so a
+       hit at Q - 2 leaves the old age plus one.
+     - Bench `+test=collisions`, case C6 (the hit stepped over Q - 3, Q - 2 and
+       Q - 1 of the WRITE, and the next install's victim checked in each).
    * - C7
      - Two installs to one set.
      - The next PROBE comes at least 11 slots after the previous WRITE and sees it.

@@ -231,7 +231,8 @@ whose candidate is invalid, else the way whose candidate has the largest age, th
 lowest way on a tie. A candidate that the PROBE finds uncorrectable is invalidated by
 it and counts as invalid in this choice. The WRITE stores
 {key, M} in the victim with age 0 and adds one to the candidate's age in every other
-way, saturating at 3, whether that candidate is valid or not.
+way, saturating at 3, whether that candidate is valid or not. The age that it adds
+one to is the age as it stands after Q + 3.
 
 A lookup sampled at T reads the table before the WRITE when T < Q and after it when
 T > Q, so the lookup sampled at Q + 1 is the first that is sure to hit. A lookup of
@@ -254,7 +255,8 @@ An op therefore sees every WRITE and flush of earlier slots, and the hit and
 invalidate updates of slots up to T - 3, but not those of the two slots directly
 ahead of it. The op in the flush slot reads every entry as invalid. Where a WRITE's
 update and an earlier slot's hit or invalidate fall on one entry at one edge, the
-WRITE's update wins. An invalidate is also dropped when the WRITE of the next slot
+WRITE's update wins, and the other is lost. A hit sampled at Q - 2 on an entry that
+the WRITE ages therefore leaves it at its old age plus one, not at 0 or 1. An invalidate is also dropped when the WRITE of the next slot
 has stored into the same entry, so an entry written after an uncorrectable read stays
 valid. Ages only steer the victim.
 

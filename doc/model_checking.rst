@@ -116,7 +116,7 @@ Left out:
 
 - The ages. No check reads them. The interface note states the outcome of a
   hit's age update against a write's ageing on one entry (row C6 of the collision
-  table). They share the valid bit's update points, cycle 5 for WRITE and cycle 7
+  table), and the bench's collision run checks it. They share the valid bit's update points, cycle 5 for WRITE and cycle 7
   for hits.
 - PROBE, which takes the lookup's path through the pipeline and differs only in
   its age update.
