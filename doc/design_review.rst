@@ -525,7 +525,7 @@ reset.
      - Several ways hit.
      - Lowest way's mask, and every hitting entry's age is cleared. Not reachable
        from the ports.
-     - Not covered yet.
+     - No test. The bench works only at the ports, where the case cannot arise.
    * - C32
      - All-zero BitString.
      - Installed with mask 0 and no request.

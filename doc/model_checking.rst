@@ -73,7 +73,7 @@ Left out:
 - Core reset is one atomic step. The 128-cycle bound is modelled as the hold-off
   ending only once every pre-reset response has been answered.
 - Tag timeouts never fire, because a table that keeps its bound always answers
-  first. The timeout and reissue path of the RTL has no bench test yet (row C14
+  first. The bench covers the RTL's timeout and reissue path instead (case C14
   of the collision table in the design review).
 - Victim choice, ages, ECC and eviction are left out. CTRL.FILL is always set.
 - The return register inside brc_miss is folded into the return step.
