@@ -24,3 +24,9 @@ brc_way_signoff_5,brc_way,1e287c1,signoff,11.3,0.0,9.9,0,14935,3440.3,26655,"SIG
 brc_way_signoff_6,brc_way,5db9035,signoff,11.3,0.0,9.9,0,0,3440.3,26655,"SIGNOFF PASS recorded; hold 9.9 ps at FF; mutants 29 of 30 and 19 of 20; IR 0.50%; port skew 41.1 ps"
 brc_top_route_4,brc_top,305c0a0,views,15.7,0.0,5.0,0,0,6528.9,44759,"clean run 1 on branch run1 (1e287c1 with the eco fixes 5db9035 and 305c0a0), 12 threads; 6 clock repeaters after the tree; GRT setup -9.3 ps, routed +9.4 ps, eco setup swap +15.7 ps; eco hold 86 RVT swaps (FF hold -7.8 to +5.0 ps); register skew 219.2 ps at SS; antenna 0"
 brc_top_signoff_5,brc_top,305c0a0,signoff,15.4,0.0,5.0,0,0,6540.1,45016,"SIGNOFF FAIL only on the stale pending rows of slack, clocks and electrical, which nothing fails under; DRC, LVS, routing, IR (1.30/1.32%), equivalence pass; port skew 22.5 ps, clock slew 55.3 ps at TT; mutants 30/30, 20/20; recorded"
+brc_way_eco_4,brc_way,26e6510,views,10.2,0.0,10.2,0,0,3440.3,26655,"release run 1 at 8 threads, with the trunk routing of brc_way_clock_rule_2; eco hold step 37 RVT swaps; clock trunk rule 382 (43 links, 330 jogs, 9 runs); kept by its stamps in the second attempt at c72bef6"
+brc_way_signoff_7,brc_way,26e6510,signoff,10.2,0.0,10.5,0,0,3440.3,26655,"SIGNOFF PASS; release run 1, first attempt; port skew 40.9 ps, IR 0.45/0.49%, mutants 29 of 30 and 19 of 20"
+brc_top_signoff_6,brc_top,26e6510,signoff,,,,,,,,"SIGNOFF FAIL: no database, the tree stage stopped with EST-0104 in the clock slew step's insert_buffer; bench, coverage and mutants passed"
+brc_way_signoff_8,brc_way,c72bef6,signoff,10.2,0.0,10.5,0,0,3440.3,26655,"SIGNOFF PASS; release run 1, second attempt, same database as brc_way_signoff_7"
+brc_top_route_5,brc_top,c72bef6,grt,,,,35,,,,"release run 1, second attempt; tree stage passed (3 drivers sized, 1 repeater); first global route left 35 overflowing edges on M4, M6 and M7 (GRT-0116), one routing cell with no capacity at the south partitions' pin edge; no routed database"
+brc_top_signoff_7,brc_top,c72bef6,signoff,,,,,,,,"SIGNOFF FAIL: no database after brc_top_route_5"
