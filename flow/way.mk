@@ -30,7 +30,7 @@ WAY_CTS_INPUTS = build/brc_way/stamps/place \
                  $(addprefix flow/brc_way/,cts.mk cts_pre.tcl cts_post.tcl cts_sram_clock.tcl geometry.tcl) \
                  constraints/brc_way.flow.sdc
 WAY_ROUTE_INPUTS = build/brc_way/stamps/cts \
-                   $(addprefix flow/brc_way/,route.mk route_pre.tcl route_post.tcl route_trunks.tcl)
+                   $(addprefix flow/brc_way/,route.mk route_pre.tcl route_post.tcl)
 WAY_FINAL_INPUTS = build/brc_way/stamps/route \
                    $(addprefix flow/brc_way/,final.mk final_timing.tcl) flow/common/clock_gate_liberty.tcl \
                    constraints/brc_way.func.sdc constraints/brc_way.shift.sdc

@@ -130,3 +130,13 @@ Not checked
   last slack varies by a few ps between runs.
 - The top was not rerouted. Its count of 1,263 has not been sorted into
   these classes.
+
+Withdrawn
+---------
+
+The trunk route left the flow again after release run 1
+(runs/brc_release_1.rst). With it the partition signed off at 382 segments,
+but the top built on its views stopped in global route with 35 overflowing
+edges, where clean run 1 on the old views had none. Until the top's global
+route is shown to be robust to the partition's views, the flow is that of
+release 1.0. The step's script is in commit 5d4e225.

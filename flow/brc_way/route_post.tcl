@@ -28,6 +28,3 @@ utl::info FLW 947 [format "global route: func setup at slow wns %.1f tns %.1f ps
   [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
   [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]
 unset_case_analysis [get_ports scan_en]
-
-# CLOCK TRUNK GUIDES
-source [file join [file dirname [info script]] route_trunks.tcl]
