@@ -110,10 +110,16 @@ clean run 1, on the same floorplan and abstract, the global route had no
 overflow. Its tree had 1,140 clock nets, against 1,172 here. The partition's views had
 changed, and the balance step moved 30 registers and put 2 buffers ahead of
 gates, against 26 and 4 in clean run 1. We did
-not find why the router took those cells in this run only. A fix would move
-the partitions' outermost pins away from their corners or put the partition
-edge on a routing cell boundary. Either needs a new floorplan run of both
-levels, which did not fit in this session.
+not find why the router took those cells in this run only. We ran the stage's first global route once more on a copy of the tree
+database with the routing grid's origin moved to y = 0.462 um
+(`-grid_origin {0 462}`), which would have put the pins' routing cells
+mostly outside both rows of partitions. The router reported the new origin
+(GRT-0023), and its cells, overflow and report were exactly those of the run,
+so the option did not move the cells. A fix would move the partitions'
+outermost pins away from their corners, or the south row by a few nanometres
+so that its pin edge falls on a routing cell boundary. Either needs a new
+floorplan run of both levels. The partition's trunk routing, the one change
+of the partition's views, was withdrawn from the flow instead (8670079).
 
 What was not run
 ----------------
