@@ -11,8 +11,9 @@ fixed plan gave S1 to S4.
 Bench runs are named by their `+test=` argument, model tests live in
 model/test_*.py, Murphi models in model/murphi/, and flow runs are recorded in
 runs/. The Murphi results are kept in the model-checking note. The latest
-whole sign-off runs are those of the clean build (runs/brc_clean_run_1.rst):
-brc_way_signoff_6 (SIGNOFF PASS) and brc_top_signoff_5.
+whole sign-off runs are those of release 1.0 (runs/brc_release_2.rst):
+brc_way_signoff_9 and brc_top_signoff_8, both SIGNOFF PASS, on the databases
+of clean run 1.
 
 First review
 ------------
@@ -248,7 +249,8 @@ Faults found in the first full pass
        repair and a 288 um clock wire that the global routes misjudged
        (runs/brc_top_closure_trials_1.rst). Clock slew is now repaired first,
        with repeaters, and the eco stage swaps data cells to RVT on the paths
-       left under 8 ps. brc_top_signoff_5 passes slack (hold +5.0 ps at FF).
+       left under 8 ps. brc_top_signoff_5 and brc_top_signoff_8 pass slack
+       (hold +5.0 ps at FF in both modes).
    * - F2
      - The west input registers (`u_ingress`) are clocked 57 ps before the mean
        register arrival at SS behind their clock gate, and the lone
@@ -261,7 +263,8 @@ Faults found in the first full pass
      - brc_top_signoff_1 to 3, clocks item (38.8 ps in run 3).
        brc_top_signoff_4 read 48.3 ps at SS, since its extracted tree ran
        39 ps faster than the global routes that set the lead. The lead is now
-       15 ps, and brc_top_signoff_5 passes the clocks item.
+       15 ps, and brc_top_signoff_5 and brc_top_signoff_8 pass the clocks
+       item (22.5 ps).
    * - F3
      - The top's VDD grid drops 60 mV (8.6%) at the spine's south edge
        (269, 133 um) with every partition charged at 42 mW, while VSS passes.
@@ -303,7 +306,8 @@ Faults found in the first full pass
        over the limit behind a BUFx16f gets repeaters halfway along its wire
        (6 in brc_top_route_4).
      - brc_top_signoff_3 (70.5 ps, 6 pins); brc_top_signoff_4 (74.8 ps, 8 pins
-       on the issue write gate's leaf); brc_top_signoff_5 passes.
+       on the issue write gate's leaf); brc_top_signoff_5 and
+       brc_top_signoff_8 pass (55.3 ps).
    * - F7
      - The victim choice counted a candidate that the PROBE found
        uncorrectable as valid with its age, so a good entry was evicted and
@@ -319,7 +323,7 @@ Faults found in the first full pass
        and LVS (brc_way_signoff_5).
      - high
      - The swaps are made on a fresh copy of the routed database (c644afb).
-     - brc_way_signoff_6 passes routing, DRC and LVS.
+     - brc_way_signoff_6 and brc_way_signoff_9 pass routing, DRC and LVS.
    * - F9
      - The flow's own shift timing read the kit's clock gate Liberty, whose
        arc condition leaves every register behind a held gate unclocked (121
@@ -328,7 +332,30 @@ Faults found in the first full pass
      - The flow's final timing reads the sequential Liberty without that
        condition, as sign-off does (flow/common/clock_gate_liberty.tcl).
      - Partition shift hold at FF reads 10.0 ps with it, 14.7 ps without
-       (runs/brc_clean_run_1.rst). Not yet in a whole run.
+       (runs/brc_clean_run_1.rst). In release run 1 (brc_way_eco_4) the flow's
+       shift report clocked 3,029 of 3,035 registers. Release 1.0's partition
+       was built before the change, which touches only that report.
+   * - F10
+     - The top's clock slew step sized a wire-bound net's driver and then
+       added repeaters to the same net, and insert_buffer stopped the tree
+       stage with EST-0104 (release run 1, first attempt).
+     - high
+     - The step estimates the parasitics again before it adds repeaters
+       (c72bef6).
+     - Release run 1, second attempt: the tree stage passed with 3 drivers
+       sized and 1 repeater. Not in release 1.0, whose tree came from clean
+       run 1.
+   * - F11
+     - With the partition's trunks routed globally alone, the top built on its
+       views stopped in global route with 35 overflowing edges. The one
+       routing cell left over lies inside the south partitions' obstruction
+       at their pin edge, next to a corner pin (brc_top_route_5).
+     - high
+     - The trunk routing was withdrawn from the flow (8670079). Moving the
+       partitions' corner pins, or the south row onto a routing cell edge,
+       is not done.
+     - brc_top_route_5 (GRT-0116). A trial with the routing grid's origin
+       moved gave the same cells and overflow.
 
 Collisions at the ports
 -----------------------

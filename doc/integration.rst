@@ -41,6 +41,41 @@ test            south       `scan_en`, `test_mode`, `scan_in[8:0]`,   11    9   
 Every `lkup_`, `res_` and `ft_` port is registered next to its pin inside the
 block, so the chip owns the rest of the cycle on each of them.
 
+The pins stand as follows in the release run's floorplan (brc_release_1). West
+and east pins are 0.084 um deep, south pins 0.038 um (M3) or 0.084 um (M5).
+Spans are from the block's south-west corner.
+
+================  ====  ======  ===================  ==============================
+interface         edge  layer   span, um             order along the edge
+================  ====  ======  ===================  ==============================
+lookup            west  M4      y 134.688 to 225.336  `lkup_valid`, `lkup_bitstring`,
+                                                     `lkup_si`, `lkup_sd`,
+                                                     `lkup_handle`, south to north
+table response    east  M4      y 134.640 to 198.648  `ft_rsp_valid`, `ft_rsp_ready`,
+                                                     `ft_rsp_fbm`, `ft_rsp_nbr`,
+                                                     `ft_rsp_nbr_valid`, `ft_rsp_tag`
+table request     east  M4      y 198.864 to 205.800  `ft_req_valid`, `ft_req_ready`,
+                                                     `ft_req_sd`, `ft_req_si`,
+                                                     `ft_req_bit`, `ft_req_tag`
+result            east  M4      y 206.016 to 225.384  `res_valid`, `res_hit`,
+                                                     `res_nbr_mask`, `res_handle`
+APB in            south M3, M5  x 356.040 to 359.694  `apb_paddr`, `apb_psel`,
+                                                     `apb_penable`, `apb_pwrite`,
+                                                     `apb_pwdata`
+clocks, resets    south M3, M5  x 359.760 to 360.126  `presetn`, `pclk`, `clk`
+                                                     (x 360.000), `rst_n`
+test              south M3, M5  x 360.192 to 361.566  `scan_en`, `test_mode`,
+                                                     `scan_in`, `scan_out`
+APB out           south M3, M5  x 361.584 to 363.978  `apb_pready`, `apb_pslverr`,
+                                                     `apb_prdata`
+supply            top   M9      whole die            VDD and VSS straps, 70 each
+================  ====  ======  ===================  ==============================
+
+Each partition's abstract (brc_way, 170.532 by 128.52 um) has every signal pin
+on M5 along one edge, which faces the spine, and its supply pins as 24 VDD and
+24 VSS M6 straps across its full width. The south row is mirrored, so that its
+pin edge faces the spine too.
+
 Clocks and the budgets' reference
 ---------------------------------
 
@@ -53,14 +88,29 @@ both     10 ns     mode `shift`, with `scan_en` and `test_mode` high
 =======  ========  ==================================================
 
 The port budgets above count from the mean clock arrival at the block's
-registers, not from the `clk` pin. The block's insertion delay, from its `clk` pin
-to that mean arrival, is 629 ps at SS and 379 ps at FF in run brc_top_route_3,
-with the partitions' `clk` pins at 263 to 307 ps plus about 302 ps inside each
-partition at SS. The chip should clock the registers that face these ports at
-the same mean arrival, or charge the difference to its own side of the budget.
-The block's port registers must stay within sign-off's port-skew window of the
-mean; in brc_top_signoff_4 the ingress registers lead it by 48.3 ps at SS,
-0.7 ps over the window.
+registers, not from the `clk` pin. The chip should clock the registers that
+face these ports at the same mean arrival, or charge the difference to its own
+side of the budget. The figures of release 1.0 (brc_top_route_4, signed off as
+brc_top_signoff_8) are:
+
+===========================================  ========  ========  ========
+figure, from the `clk` pin                   SS        TT        FF
+===========================================  ========  ========  ========
+insertion delay (mean register arrival)      686.7 ps  518.1 ps  421.4 ps
+register arrivals, earliest to latest        600.7 to            350.1 to
+                                             819.9 ps            469.7 ps
+register skew                                219.2 ps            119.5 ps
+partitions' `clk` pins                       315.1 to            204.2 to
+                                             352.9 ps            228.5 ps
+port registers' largest offset from the      22.5 ps
+mean (sign-off window 47.6 ps)
+clock slew at the clock pins                           55.3 ps
+===========================================  ========  ========  ========
+
+Inside a partition the mean register arrival is 302.1 ps at SS and 176.3 ps
+at FF from its own `clk` pin (brc_way_signoff_9). The top's register skew comes
+from the eight collect branches, which arrive late. It is not a port figure,
+since the port registers stay inside the window.
 
 Inputs carry a minimum delay of 0 from the same reference. The chip must
 therefore hold each input until the block's mean clock arrival. A chip register
@@ -121,6 +171,21 @@ die. Sign-off feeds the mesh from a model of the chip's bump map:
 - 16 by 16 um pads on M9, about 49 VDD and 49 VSS bumps over the die,
 - the M9 straps pass under every pad.
 
+The mesh and its joins to the layers below are:
+
+=====  ==========  ========  ========  ========  ========================================
+layer  direction   width     spacing   pitch     notes
+=====  ==========  ========  ========  ========  ========================================
+M9     vertical    1.6 um    3.52 um   10.24 um  offset 2.0 um; the block's supply pins
+M8     horizontal  0.288 um  0.096 um  5.4 um    over every M6 strap of the spine and of
+                                                 the partitions; M8 to M9 via arrays at
+                                                 a cut pitch of 0.114 um
+M7     none                                      single-cut VIA67 and VIA78 stacks from
+                                                 each M6 strap to the M8 strap above it,
+                                                 on every sixteenth M7 track, two tracks
+                                                 from a reserved one
+=====  ==========  ========  ========  ========  ========================================
+
 The chip's own bump map replaces this model. Static IR drop is held to 2.0% of
 the supply at the top and 1.0% in each partition, 3% together. At the typical
 corner's 0.7 V these are 14 mV and 7 mV.
@@ -129,23 +194,83 @@ corner's 0.7 V these are 14 mV and 7 mV.
 item                       figure               state
 =========================  ===================  ==============================
 SRAM power                 3 mW each, 144 mW    assumed for IR analysis
-partition power            one partition's own  42.2 mW, brc_way_signoff_4
-                           sign-off run         (estimate: SRAM at 3 mW)
-block power                workload run         359.2 mW at TT, brc_top_signoff_4
-IR drop, partition         7 mV limit           0.50% on VSS, brc_way_signoff_4
-IR drop, top               14 mV limit          1.30% on VDD (9.1 mV),
-                                                brc_top_signoff_4
+                                                (estimate: typical-only model)
+partition power            42.2 mW at TT        brc_way_signoff_9, the
+                                                partition's own workload run
+                                                (estimate: SRAM at 3 mW)
+block power                359.7 mW at TT       brc_top_signoff_8, the
+                                                sustained workload, with each
+                                                partition charged 42.2 mW
+top's own power            22.2 mW at TT        the same run, of which the
+                                                clock tree 9.4 mW
+IR drop, partition         7 mV limit           0.45% VDD, 0.50% VSS (3.5 mV),
+                                                brc_way_signoff_9
+IR drop, top               14 mV limit          1.30% VDD, 1.32% VSS (9.3 mV),
+                                                brc_top_signoff_8
+IR drop, both levels       3% limit             1.75% VDD, 1.82% VSS
 =========================  ===================  ==============================
 
-At the top, sign-off charges each partition with the power of its own whole run,
-42.2 mW.
+Scan
+----
+
+Scan shifts with `clk` and `pclk` both at 10 ns and `scan_en` and `test_mode`
+held high. `test_mode` also bypasses the reset synchronisers, so `rst_n` and
+`presetn` act directly. Scan inputs are launched by the tester and outputs
+strobed within windows that the scan shift simulation asserts: inputs and
+`scan_en` change at least 9,520 ps before a `clk` edge and 50 ps after it, and
+outputs are strobed 9,520 ps after the launching edge (6,000 ps on the `pclk`
+chain). The scan flops have only an inverting output, so chains 0 to 4 invert
+from input to output and chains 5 to 8 do not.
+
+=======  ======================  ============  ================================
+chain    ports                   stages        contents
+=======  ======================  ============  ================================
+0 to 4   `scan_in[k]`,           3,869 each    the top's segment k, then chain
+         `scan_out[k]`                         k of `u_way0` to `u_way7`, with a
+                                               DLLx1 lockup latch ahead of each
+                                               partition (64 in all)
+5 to 7   `scan_in[k]`,           3,860 each    the same
+         `scan_out[k]`
+8        `scan_in[8]`,           54            the `pclk` domain
+         `scan_out[8]`
+=======  ======================  ============  ================================
+
+The figures are from the scan shift simulation of release 1.0's netlists (9
+chains, 30,979 stages). Synchroniser flops stay out of the chains. In function
+the lockup latches hold 0, so the partitions' scan inputs never toggle.
+
+Partition views at the top
+--------------------------
+
+The top is built and timed with each partition as a hard macro: the LEF
+abstract for placement and routing, and the Liberty view of the corner for
+timing. The views come from the partition's own routed and extracted
+database, so its clock insertion (302.1 ps at SS to its registers) is inside
+every arc from its `clk` pin. The top's tree balances the partitions' `clk`
+pins against its own registers with that insertion in mind. The views time
+the partition alone, without the top's derates and uncertainty, which the top
+applies. Flat timing of both netlists with their SPEF checks the boundary
+(`make flat-timing`). The partition keeps 10 ps of hold at FF on its own,
+as a margin for flat timing, whose worst hold in release 1.0 was +3.1 ps
+against the partition's +9.9 ps alone.
 
 M7 reservation
 --------------
 
 One M7 track in four, over the whole outline, is kept empty for the chip's routing
-across the pipe. On the kit's 0.064 um M7 pitch that is one free track every
-0.256 um, about 2,800 tracks across the 720 um width. No block wire, via landing,
+across the pipe.
+
+=================  ==================================================
+item               figure
+=================  ==================================================
+direction          north-south (M7 is a vertical layer)
+track grid         0.064 um pitch, first track at x = 0.016 um, 11,250
+                   tracks
+reserved tracks    track 0 and every fourth after it, at
+                   x = 0.016 + 0.256 k um, 2,813 tracks
+length             the full height of the die, 0 to 360 um
+=================  ==================================================
+ No block wire, via landing,
 pin or power strap uses them, and the LEF's M7 obstruction leaves them open. The
 block's own M7 use is the clock trunk in the centre channel and its north-south
 routing between the reserved tracks.
@@ -153,28 +278,44 @@ routing between the reserved tracks.
 Hand-off views
 --------------
 
-`make handoff` rebuilds both levels and writes their views to
-build/brc_way/handoff/ and build/brc_top/handoff/. It then reads each view back
-in fresh sessions and compares the top's timing with its sign-off run
-(runs/handoff_readback_1.rst).
+`make handoff` checks that both levels' stages are up to date (and builds any
+that are not), writes their views and reads each view back in fresh sessions,
+comparing the top's timing with its sign-off run (runs/handoff_readback_2.rst
+for release 1.0). Every file below is generated into the build folder.
 
-==========  ===================================================================
-view        contents
-==========  ===================================================================
-GDS         final layout of each level. The kit has no SRAM layout, so each
-            SRAM is a placed reference to an empty cell (6 in a partition, 48
-            at the top), and the top's GDS holds the partitions merged
-LEF         abstract with pins, obstructions and the open M7 tracks
-Liberty     timing model at SS, TT and FF, each corner written in a session
-            of its own
-netlist     final Verilog netlist of each level
-SPEF        extracted parasitics of each level, slow and fast corners
-SDC         standalone constraints for modes `func` and `shift`. The port
-            budgets are numbers added to the clock reference of each corner
-            (the register that sign-off takes as the mean arrival), so the
-            variable `corner` must be set to `slow` or `fast` before the file
-            is read. flow/handoff/write_sdc.tcl generates them
-==========  ===================================================================
+==========  ===============================================  ================================
+view        path under build/                                contents
+==========  ===============================================  ================================
+GDS         brc_way/handoff/brc_way.gds,                     final layout. The kit has no
+            brc_top/handoff/brc_top.gds                      SRAM layout, so each SRAM is a
+                                                             placed reference to an empty
+                                                             cell (6 in a partition, 48 at
+                                                             the top), and the top's GDS
+                                                             holds the partitions merged
+LEF         brc_way/handoff/brc_way.lef,                     abstract with pins,
+            brc_top/handoff/brc_top.lef                      obstructions and the open M7
+                                                             tracks
+Liberty     brc_way/handoff/brc_way_{slow,typical,fast}.lib  timing model per corner, each
+            and the same for brc_top                         written in a session of its own
+                                                             from brc_*_view.sdc, which has no
+                                                             drivers, derates or uncertainty
+netlist     brc_way/handoff/brc_way.v, brc_top/handoff/...   final Verilog netlist
+SPEF        brc_way/handoff/brc_way_{slow,fast}.spef         extracted parasitics (one
+            and the same for brc_top                         extraction rule set, so both
+                                                             files hold the same extraction)
+SDC         brc_way/handoff/brc_way.sdc, brc_way_shift.sdc   standalone constraints for
+            and the same for brc_top                         `func` and `shift`, generated by
+                                                             flow/handoff/write_sdc.tcl. The
+                                                             port budgets are numbers added
+                                                             to the clock reference of each
+                                                             corner, so the Tcl variable
+                                                             `corner` must be `slow` or
+                                                             `fast` before the file is read
+rules       brc_way/handoff/rules/, brc_top/handoff/rules/   the three rule counters, their
+                                                             generator and rule files, and
+                                                             counts.txt and violations.txt
+                                                             taken on the final database
+==========  ===============================================  ================================
 
 The kit's clock gates carry a condition on their clock arc that makes OpenSTA
 treat the gated clock as a constant while `scan_en` is held at 1. Shift-mode

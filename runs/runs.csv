@@ -30,3 +30,5 @@ brc_top_signoff_6,brc_top,26e6510,signoff,,,,,,,,"SIGNOFF FAIL: no database, the
 brc_way_signoff_8,brc_way,c72bef6,signoff,10.2,0.0,10.5,0,0,3440.3,26655,"SIGNOFF PASS; release run 1, second attempt, same database as brc_way_signoff_7"
 brc_top_route_5,brc_top,c72bef6,grt,,,,35,,,,"release run 1, second attempt; tree stage passed (3 drivers sized, 1 repeater); first global route left 35 overflowing edges on M4, M6 and M7 (GRT-0116), one routing cell with no capacity at the south partitions' pin edge; no routed database"
 brc_top_signoff_7,brc_top,c72bef6,signoff,,,,,,,,"SIGNOFF FAIL: no database after brc_top_route_5"
+brc_way_signoff_9,brc_way,b9ce6d7,signoff,11.3,0.0,9.9,0,0,3440.3,26655,"SIGNOFF PASS recorded; release 1.0 (release run 2) on brc_way_eco_3, whose eco stage ran again at b9ce6d7 to a byte-identical database; clock trunk rule 421"
+brc_top_signoff_8,brc_top,b9ce6d7,signoff,15.4,0.0,5.0,0,0,6540.1,45016,"SIGNOFF PASS recorded, the top's first; release 1.0 (release run 2) on brc_top_route_4; port skew 22.5 ps, clock slew 55.3 ps at TT, IR 1.30/1.32%, mutants 30/30 and 20/20, coverage 99.1/96.9%; clock trunk rule 1,366; flat timing, scan shift, four-state and targets pass"
