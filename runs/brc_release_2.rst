@@ -94,7 +94,19 @@ flat timing                 pass: setup +11.3 ps at SS, hold +3.1 ps at FF in
                             from the sign-off reference (421.4 ps at FF)
 ==========================  ===================================================
 
-The segment kinds come from `make trunk-segments` on the same reports.
+The segment kinds come from `make trunk-segments` on the same reports. The
+first lines of each level's rule report, as the hand-off carries it
+(build/*/handoff/rules/violations.txt)::
+
+  brc_way: clock_trunk_layers sram_clknet_pairs wire on M4 at (86.001 122.496 86.040 122.520)
+  brc_way: clock_trunk_layers sram_clknet_pairs wire on M3 at (86.004 122.256 86.022 122.517)
+  brc_way: clock_trunk_layers u_state.g_group\[17\].group_clk wire on M2 at (56.667 20.160 57.474 20.178)
+  brc_top: clock_trunk_layers u_merge/g_collect\[4\].collect_clk wire on M2 at (273.171 135.180 273.978 135.198)
+  brc_top: clock_trunk_layers clknet_0_u_merge\/g_collect\[4\].collect_clk wire on M4 at (276.624 133.728 277.005 133.752)
+  brc_top: clock_trunk_layers clknet_0_u_merge\/g_collect\[4\].collect_clk wire on M5 at (276.624 133.700 276.648 133.752)
+
+The partition's third line is the link of the first record on the rule: an
+ICG output joined to a BUFx8 input one row below by a 0.8 um M2 wire.
 
 What failed or went unchecked
 -----------------------------
