@@ -41,35 +41,35 @@ test            south       `scan_en`, `test_mode`, `scan_in[8:0]`,   11    9   
 Every `lkup_`, `res_` and `ft_` port is registered next to its pin inside the
 block, so the chip owns the rest of the cycle on each of them.
 
-The pins stand as follows in the release run's floorplan (brc_release_1). West
+The pins stand as follows in release 1.0 (brc_top_route_4). West
 and east pins are 0.084 um deep, south pins 0.038 um (M3) or 0.084 um (M5).
 Spans are from the block's south-west corner.
 
-================  ====  ======  ===================  ==============================
-interface         edge  layer   span, um             order along the edge
-================  ====  ======  ===================  ==============================
-lookup            west  M4      y 134.688 to 225.336  `lkup_valid`, `lkup_bitstring`,
-                                                     `lkup_si`, `lkup_sd`,
-                                                     `lkup_handle`, south to north
-table response    east  M4      y 134.640 to 198.648  `ft_rsp_valid`, `ft_rsp_ready`,
-                                                     `ft_rsp_fbm`, `ft_rsp_nbr`,
-                                                     `ft_rsp_nbr_valid`, `ft_rsp_tag`
-table request     east  M4      y 198.864 to 205.800  `ft_req_valid`, `ft_req_ready`,
-                                                     `ft_req_sd`, `ft_req_si`,
-                                                     `ft_req_bit`, `ft_req_tag`
-result            east  M4      y 206.016 to 225.384  `res_valid`, `res_hit`,
-                                                     `res_nbr_mask`, `res_handle`
-APB in            south M3, M5  x 356.040 to 359.694  `apb_paddr`, `apb_psel`,
-                                                     `apb_penable`, `apb_pwrite`,
-                                                     `apb_pwdata`
-clocks, resets    south M3, M5  x 359.760 to 360.126  `presetn`, `pclk`, `clk`
-                                                     (x 360.000), `rst_n`
-test              south M3, M5  x 360.192 to 361.566  `scan_en`, `test_mode`,
-                                                     `scan_in`, `scan_out`
-APB out           south M3, M5  x 361.584 to 363.978  `apb_pready`, `apb_pslverr`,
-                                                     `apb_prdata`
-supply            top   M9      whole die            VDD and VSS straps, 70 each
-================  ====  ======  ===================  ==============================
+================  =====  ======  =====================  ==============================
+interface         edge   layer   span, um               order along the edge
+================  =====  ======  =====================  ==============================
+lookup            west   M4      y 134.688 to 225.336   `lkup_valid`, `lkup_bitstring`,
+                                                        `lkup_si`, `lkup_sd`,
+                                                        `lkup_handle`, south to north
+table response    east   M4      y 134.640 to 198.648   `ft_rsp_valid`, `ft_rsp_ready`,
+                                                        `ft_rsp_fbm`, `ft_rsp_nbr`,
+                                                        `ft_rsp_nbr_valid`, `ft_rsp_tag`
+table request     east   M4      y 198.864 to 205.800   `ft_req_valid`, `ft_req_ready`,
+                                                        `ft_req_sd`, `ft_req_si`,
+                                                        `ft_req_bit`, `ft_req_tag`
+result            east   M4      y 206.016 to 225.384   `res_valid`, `res_hit`,
+                                                        `res_nbr_mask`, `res_handle`
+APB in            south  M3, M5  x 356.040 to 359.694   `apb_paddr`, `apb_psel`,
+                                                        `apb_penable`, `apb_pwrite`,
+                                                        `apb_pwdata`
+clocks, resets    south  M3, M5  x 359.760 to 360.126   `presetn`, `pclk`, `clk`
+                                                        (x 360.000), `rst_n`
+test              south  M3, M5  x 360.192 to 361.566   `scan_en`, `test_mode`,
+                                                        `scan_in`, `scan_out`
+APB out           south  M3, M5  x 361.584 to 363.978   `apb_pready`, `apb_pslverr`,
+                                                        `apb_prdata`
+supply            top    M9      whole die              VDD and VSS straps, 70 each
+================  =====  ======  =====================  ==============================
 
 Each partition's abstract (brc_way, 170.532 by 128.52 um) has every signal pin
 on M5 along one edge, which faces the spine, and its supply pins as 24 VDD and
@@ -270,9 +270,9 @@ reserved tracks    track 0 and every fourth after it, at
                    x = 0.016 + 0.256 k um, 2,813 tracks
 length             the full height of the die, 0 to 360 um
 =================  ==================================================
- No block wire, via landing,
-pin or power strap uses them, and the LEF's M7 obstruction leaves them open. The
-block's own M7 use is the clock trunk in the centre channel and its north-south
+
+No block wire, via landing, pin or power strap uses them, and the LEF's M7
+obstruction leaves them open. The block's own M7 use is the clock trunk in the centre channel and its north-south
 routing between the reserved tracks.
 
 Hand-off views

@@ -96,7 +96,7 @@ flat timing                 pass: setup +11.3 ps at SS, hold +3.1 ps at FF in
 
 The segment kinds come from `make trunk-segments` on the same reports. The
 first lines of each level's rule report, as the hand-off carries it
-(build/*/handoff/rules/violations.txt)::
+(build/brc_way/handoff/rules/violations.txt and the same for brc_top)::
 
   brc_way: clock_trunk_layers sram_clknet_pairs wire on M4 at (86.001 122.496 86.040 122.520)
   brc_way: clock_trunk_layers sram_clknet_pairs wire on M3 at (86.004 122.256 86.022 122.517)

@@ -62,7 +62,7 @@ The typical and fast Liberty files give the same counts as the slow ones.
 Rule counters
 -------------
 
-Taken again on each final database by the hand-off (build/*/handoff/rules/)::
+Taken again on each final database by the hand-off (the rules folder of each level's hand-off)::
 
   brc_way: clock_trunk_layers 421, cell_padding 0, m7_track_reserve 0
   brc_top: clock_trunk_layers 1366, cell_padding 0, m7_track_reserve 0
