@@ -75,18 +75,18 @@ Clock nets left over the slew target
 Sizing could not bring seven nets under 75 ps at SS on the global routes.
 All are driven by BUFx16f already, so their slew comes from the wire:
 
-=======================================  ==========  ===================================
-net                                      SS, GRT     what it is
-=======================================  ==========  ===================================
-clknet_3_1__leaf_u_issue/write_clk       105.2 ps    leaf behind the issue write gate
-clock_split_net_919279                   103.2 ps    clock rule split, 288 um to two ICGs
-clknet_leaf_6_clk                        95.1 ps     free leaf that also feeds a leaf
-                                                     fed anew 71.5 um away
-clknet_5_25_0_clk_regs                   79.1 ps     12 BUFx8 over 58 x 35 um
-clknet_3_2__leaf_u_merge/g_collect[5]... 78.8 ps     leaf behind a collect gate
-clknet_1_1_1_clk                         77.0 ps     3 buffers over 78 x 92 um
-net19212                                 75.9 ps     151 um spine wire, one BUFx8
-=======================================  ==========  ===================================
+========================================  ==========  ===================================
+net                                       SS, GRT     what it is
+========================================  ==========  ===================================
+clknet_3_1__leaf_u_issue/write_clk        105.2 ps    leaf behind the issue write gate
+clock_split_net_919279                    103.2 ps    clock rule split, 288 um to two ICGs
+clknet_leaf_6_clk                         95.1 ps     free leaf that also feeds a leaf
+                                                      fed anew 71.5 um away
+clknet_5_25_0_clk_regs                    79.1 ps     12 BUFx8 over 58 x 35 um
+clknet_3_2__leaf_u_merge/g_collect[5]...  78.8 ps     leaf behind a collect gate
+clknet_1_1_1_clk                          77.0 ps     3 buffers over 78 x 92 um
+net19212                                  75.9 ps     151 um spine wire, one BUFx8
+========================================  ==========  ===================================
 
 These need a repeater on the wire or a split of the leaf, which the step does
 not do yet. Sign-off reads them at TT (brc_top_signoff_4).

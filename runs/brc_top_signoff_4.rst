@@ -14,28 +14,28 @@ Six of the seven failed items fail only on their pending rows, which run 3's
 tie-cell defect had opened and which nothing fails under any more. Those rows
 are removed. The real misses are electrical, slack and clocks.
 
-=========================  ==========================================  ==========================================
-item                       brc_top_signoff_3                           brc_top_signoff_4
-=========================  ==========================================  ==========================================
-structure                  u_issue/_1978_.B undriven (tie cell)        pass
-equiv                      85 registers differ (tie cells)             pass, 6,823 registers and 3,184 macro
-                                                                       inputs
-rtl                        376 registers differ                        pass, 6,888 registers
-power                      workload fails on the final netlist          359.2 mW at TT (each way 42.18 mW)
-ir VDD / VSS               not judged                                  1.30% / 1.28% (limit 2%)
-levels                     partition run hashed old RTL                pass (brc_way_signoff_4)
-mutants, all / control     26 of 30 / 12 of 20                         30 of 30 / 20 of 20
-coverage, lines/branches   98.4 / 95.9%                                98.4 / 95.9%
-setup func SS              +13.9 ps                                    +27.6 ps
-hold func FF               -19.5 ps, 31 endpoints                      -0.8 ps, 1 endpoint
-hold func TT               -8.7 ps, 3 endpoints                        +6.4 ps
-hold shift FF              -19.5 ps, 40 endpoints                      -11.5 ps, 14 endpoints
-port-register skew SS      38.8 ps                                     48.3 ps (86 of 672 over 47.6)
-port-register skew TT/FF   34.9 / 33.1 ps                              36.8 / 29.7 ps
-clock slew TT              70.5 ps, 6 pins                             74.8 ps, 8 pins
-data slew SS               pass                                        393 ps on u_issue/_1620_/A2 (2 pins)
-DRC, LVS, gatesim, routing pass                                        pass
-=========================  ==========================================  ==========================================
+==========================  ==========================================  ==========================================
+item                        brc_top_signoff_3                           brc_top_signoff_4
+==========================  ==========================================  ==========================================
+structure                   u_issue/_1978_.B undriven (tie cell)        pass
+equiv                       85 registers differ (tie cells)             pass, 6,823 registers and 3,184 macro
+                                                                        inputs
+rtl                         376 registers differ                        pass, 6,888 registers
+power                       workload fails on the final netlist          359.2 mW at TT (each way 42.18 mW)
+ir VDD / VSS                not judged                                  1.30% / 1.28% (limit 2%)
+levels                      partition run hashed old RTL                pass (brc_way_signoff_4)
+mutants, all / control      26 of 30 / 12 of 20                         30 of 30 / 20 of 20
+coverage, lines/branches    98.4 / 95.9%                                98.4 / 95.9%
+setup func SS               +13.9 ps                                    +27.6 ps
+hold func FF                -19.5 ps, 31 endpoints                      -0.8 ps, 1 endpoint
+hold func TT                -8.7 ps, 3 endpoints                        +6.4 ps
+hold shift FF               -19.5 ps, 40 endpoints                      -11.5 ps, 14 endpoints
+port-register skew SS       38.8 ps                                     48.3 ps (86 of 672 over 47.6)
+port-register skew TT/FF    34.9 / 33.1 ps                              36.8 / 29.7 ps
+clock slew TT               70.5 ps, 6 pins                             74.8 ps, 8 pins
+data slew SS                pass                                        393 ps on u_issue/_1620_/A2 (2 pins)
+DRC, LVS, gatesim, routing  pass                                        pass
+==========================  ==========================================  ==========================================
 
 Diagnosis of what is left
 -------------------------

@@ -49,17 +49,17 @@ Worst paths
 Logic levels count the cells between the launching flop and the endpoint,
 buffers included.
 
-=================================  =============================  ======  ========  ========
-group                              worst endpoint (start)         levels  arrival   slack
-=================================  =============================  ======  ========  ========
-cycle 4, hash to SRAM address      u_bank0_pos0 addr_in[5]        11      828.5     +43.5
+=================================  ==============================  ======  ========  ========
+group                              worst endpoint (start)          levels  arrival   slack
+=================================  ==============================  ======  ========  ========
+cycle 4, hash to SRAM address      u_bank0_pos0 addr_in[5]         11      828.5     +43.5
                                    (c3_key[14])
-R9, valid and age read registers   c5_age[1] (c4_index[1])        11      746.8     +151.2
-R10, cycle 6 flag registers        c6_hit (c5_syndrome[1][1])     11      777.3     +113.5
-R10, valid and age D pins          u_state.age[819] (c4_index[0]) 11      734.9     +163.1
-R10, cycle 7 updates only          valid_q[14] (c6_index[6])      10      622.2     +275.8
-R10, state clock gate enables      g_group[28] ENA (c4_index[8])  7       640.4     +242.2
-=================================  =============================  ======  ========  ========
+R9, valid and age read registers   c5_age[1] (c4_index[1])         11      746.8     +151.2
+R10, cycle 6 flag registers        c6_hit (c5_syndrome[1][1])      11      777.3     +113.5
+R10, valid and age D pins          u_state.age[819] (c4_index[0])  11      734.9     +163.1
+R10, cycle 7 updates only          valid_q[14] (c6_index[6])       10      622.2     +275.8
+R10, state clock gate enables      g_group[28] ENA (c4_index[8])   7       640.4     +242.2
+=================================  ==============================  ======  ========  ========
 
 The worst path of the partition is the seeded hash, seven XNOR levels deep,
 into the SRAM address::

@@ -16,12 +16,12 @@ from its fourth placement. The top is larger than the plan's 19,000 because the
 miss path alone (queue, resolver with sixteen held tags, installer) maps to
 about 12,300 cells.
 
-========  ==================  =================  ===================
-ways      from synthesis      from placement     from routed way
-========  ==================  =================  ===================
-8         207,000             212,000            249,000 (estimate)
-6         161,000 (estimate)  165,000 (estimate) 194,000 (estimate)
-========  ==================  =================  ===================
+========  ==================  ==================  ===================
+ways      from synthesis      from placement      from routed way
+========  ==================  ==================  ===================
+8         207,000             212,000             249,000 (estimate)
+6         161,000 (estimate)  165,000 (estimate)  194,000 (estimate)
+========  ==================  ==================  ===================
 
 The six-way rows scale the way's count and keep the top's, which drops a little
 with two fewer collect and merge lanes.
