@@ -29,3 +29,11 @@ The top's function checks set the time, most of it its mutants. A first try
 with a cleared environment (`env -i`) failed in the rule tests, because the
 flow then has no FLOW_HOME. The CI machine sets it, so only HOME was emptied
 for the measured run.
+
+Release and main
+----------------
+
+The same command ran twice more on fresh clones with an empty HOME, with the
+machine otherwise idle and no pinning: on main at 2d8ff35 it passed in 498 s,
+and on the release tag `v1.0` (b9ce6d7) in 484 s. In both the top's function
+checks set the time (498 and 484 s), then the partition's (437 and 422 s).

@@ -60,7 +60,7 @@ unchanged. The sign-off runs are those of release run 2 at b9ce6d7.
 | four-state run after reset | no unknown control output | pass | `make fourstate`, release run 2 |
 | whole sign-off, both levels | SIGNOFF PASS | PASS, PASS | brc_way_signoff_9, brc_top_signoff_8 |
 | flat timing | 0 | pass: setup +11.3 ps at SS, hold +3.1 ps at FF (func and shift); across the boundary setup +71.1 ps at SS, hold +3.1 ps at FF | `make flat-timing`, release run 2 |
-| CI time | 20 min | 888 s on 7 cores beside a flow run, 523 s on the CI service | runs/ci_clean_clone_1.rst, 26e6510 |
+| CI time, clean clone, empty HOME | 20 min | 484 s at v1.0, 498 s at 2d8ff35 (idle machine); 888 s on 7 cores beside a flow run (26e6510) | runs/ci_clean_clone_1.rst |
 
 Figures that rest on the SRAM's typical-only timing view or on the
 partitions' Liberty views are estimates.
