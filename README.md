@@ -143,8 +143,9 @@ tests, outside CI).
   pin edge (runs/brc_release_1.rst), so it was withdrawn. No method has been
   carried to the top.
 - The top's global route on the views of a partition with trunk routing
-  overflows where the partitions' corner pins are reached from inside their
-  obstruction. Moving those pins off the corners needs a new floorplan of
+  overflowed (brc_top_route_5). Its one leftover routing cell lies inside a
+  south partition's obstruction next to a corner pin, and we did not find why
+  it arose in that run only. Moving the corner pins needs a new floorplan of
   both levels.
 - Release 1.0 comes from a build folder whose stages were kept, not from an
   empty one. The run from an empty folder on main stopped at the top (see
@@ -161,4 +162,9 @@ tests, outside CI).
   and STATUS[7] (flush pending) always reads 0. The interface note states
   both. Collision C31 (several ways hit) cannot arise at the ports and has no
   test.
+- The partition's equivalence check rests on 20,000 random cycles for 87 of
+  its 9,992 compare points (SRAM address inputs), so it is not a full proof
+  there. Sign-off lists the top's two func false paths into scan data as
+  needing the project's own proof; their written reasons cite the
+  equivalence check with scan_en at 0.
 - `signoff run --release` was not run.
