@@ -128,3 +128,29 @@ What was not run
   top's rule counts, scan shift, targets and flat timing, which failed for
   want of a database.
 - `make handoff` on this run.
+
+Main after the withdrawal
+-------------------------
+
+To see whether main's flow, with the trunk routing withdrawn, builds release
+1.0 again, we ran it at ec6e5f9 on a copy of the partition's synthesis to
+route stages from clean run 1, with the top's folder rebuilt from synthesis
+(`make way-views NUM_CORES=8`, then `make top-route NUM_CORES=12`). It was
+stopped after the top's first global route, because the session's time was
+short.
+
+==============================  =========================================
+result                          against clean run 1
+==============================  =========================================
+partition final, eco, views     ran again (152, 264, 45 s); eco database
+                                identical (sha256 b614f889)
+top synthesis netlist           identical (1_2_yosys.v)
+top floorplan, placement        identical (2_floorplan.odb, 3_place.odb)
+top tree stage                  identical database (4_cts.odb), with 5
+                                drivers sized and 6 repeaters added
+top first global route          no overflow, 1,053,759 um, as in clean run 1
+==============================  =========================================
+
+The clock slew fix of c72bef6 changed nothing on this tree. The partition's
+stages from synthesis to route were not rebuilt, and the top was not routed
+in detail or signed off.
