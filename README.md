@@ -81,7 +81,8 @@ The flow on main differs from the release's in two steps, neither of which has
 reached a signed-off top: the top's clock slew step estimates the parasitics
 again before it adds repeaters (c72bef6), and the flow's own shift reports at
 both levels read the clock gates' Liberty without their arc condition
-(15b6125). Release run 1 built both, the second only in its partition.
+(15b6125). Release run 1 built both, the second only in its partition. On
+the release's own tree the first changes nothing (runs/brc_release_1.rst).
 
 ## Layout of the repository
 
@@ -149,7 +150,10 @@ tests, outside CI).
   both levels.
 - Release 1.0 comes from a build folder whose stages were kept, not from an
   empty one. The run from an empty folder on main stopped at the top (see
-  above).
+  above). With the trunk routing withdrawn, main's flow rebuilt the top's
+  synthesis, floorplan, placement and tree byte for byte as in clean run 1,
+  and its first global route had no overflow, but that run was stopped there
+  (runs/brc_release_1.rst).
 - The top's register arrivals spread over 219 ps at SS (601 to 820 ps), from
   the gated collect branches that the balance step leaves late. It costs
   hold buffers at the top (7,390 HB cells) and is recorded in
