@@ -579,6 +579,24 @@ script counts violations on each routed database. Every count must be zero.
 - One M7 track in four, over the whole top outline, stays empty for the chip's
   routing across the pipe.
 
+The detailed router joins a pin to its net with short M2 to M4 jogs wherever it
+likes, and no setting limits one net's layers at its pins. So the flow routes the
+trunks itself between the global and the detailed route, and hands them to the
+router as fixed wiring:
+
+- The legalisation after the repair on the global routes moves each tree cell whose
+  trunk pins lie under a strap (M5 in a partition, M5 and M6 at the top) by whole
+  sites or rows until some part of each pin is 0.1 um clear of it.
+- Every trunk pin gets a straight via stack to the lowest trunk layer. It starts
+  with VIA12 on an M1 access point, and on each layer it runs only to the nearest
+  free track of the layer above, so that all of it stays within 0.192 um of the pin
+  and every wire is on its track. Port and block pins start on their own layer.
+- The trunks alone are then routed on the trunk layers, with each stack top as a
+  pin, and copied into the design as fixed wiring. The signal nets are routed
+  globally again with those wires as obstructions.
+- After the detailed route the trunk wires are ordered from their pins for
+  extraction.
+
 Verification
 ------------
 

@@ -30,7 +30,9 @@ WAY_CTS_INPUTS = build/brc_way/stamps/place \
                  $(addprefix flow/brc_way/,cts.mk cts_pre.tcl cts_post.tcl cts_sram_clock.tcl geometry.tcl) \
                  constraints/brc_way.flow.sdc
 WAY_ROUTE_INPUTS = build/brc_way/stamps/cts \
-                   $(addprefix flow/brc_way/,route.mk route_pre.tcl route_post.tcl)
+                   $(addprefix flow/brc_way/,route.mk route_pre.tcl route_post.tcl) \
+                   flow/common/clock_stack_room.tcl flow/common/clock_trunks.py \
+                   flow/common/clock_trunk_guides.tcl flow/common/clock_trunk_order.py
 WAY_FINAL_INPUTS = build/brc_way/stamps/route \
                    $(addprefix flow/brc_way/,final.mk final_timing.tcl) flow/common/clock_gate_liberty.tcl \
                    constraints/brc_way.func.sdc constraints/brc_way.shift.sdc
@@ -46,14 +48,17 @@ WAY_FLOORPLAN_OUTPUTS = $(addprefix $(WAY_RESULTS)/,2_1_floorplan.odb 2_1_floorp
 WAY_PLACE_OUTPUTS = $(addprefix $(WAY_RESULTS)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb \
                       3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
 WAY_CTS_OUTPUTS = $(addprefix $(WAY_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
-WAY_ROUTE_OUTPUTS = $(addprefix $(WAY_RESULTS)/,5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb \
-                      5_route.odb 5_route.sdc)
+WAY_ROUTE_OUTPUTS = $(addprefix $(WAY_RESULTS)/,5_1_grt.odb 5_1_grt.sdc 5_1_trunks_alone.odb 5_2_route.odb \
+                      5_3_fillcell.odb 5_route.odb 5_route.sdc)
 WAY_FINAL_OUTPUTS = $(addprefix $(WAY_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb \
                       6_final.def 6_final.v 6_final.spef 6_final.gds) \
                     $(addprefix $(WAY_WORK)/reports/asap7/brc_way/base/,6_signoff_func.rpt 6_signoff_shift.rpt)
 WAY_HANDOFF = $(WAY_WORK)/handoff
 WAY_VIEWS_OUTPUTS = $(addprefix $(WAY_HANDOFF)/,brc_way.lef brc_way_slow.lib brc_way_typical.lib brc_way_fast.lib brc_way.v \
                       brc_way_slow.spef brc_way_fast.spef brc_way.sdc)
+
+# A script run as a flow target: script relative to flow/brc_way, log name
+WAY_RUN = run+RUN_SCRIPT=$(WAY_ROOT)/flow/brc_way/$(1)+RUN_LOG_NAME_STEM=$(2)
 
 # STAGES
 # A stage runs only when the content of its inputs has changed. Otherwise its
@@ -103,11 +108,17 @@ way-place-image: way-place
 way-cts: way-place
 	$(call way_stage,cts,$(WAY_CTS_INPUTS),$(WAY_CTS_OUTPUTS),do-cts,$(WAY_DONT_USE))
 
+# The clock trunks are routed and fixed in the global route database before
+# the detailed route.
+WAY_ROUTE_TARGETS = do-5_1_grt $(call WAY_RUN,../common/clock_trunks.py,5_1_trunks) \
+                    $(call WAY_RUN,../common/clock_trunk_guides.tcl,5_1_trunk_guides) \
+                    do-5_2_route $(call WAY_RUN,../common/clock_trunk_order.py,5_2_trunk_order) \
+                    do-5_3_fillcell do-5_route do-5_route.sdc
+
 way-route: way-cts
-	$(call way_stage,route,$(WAY_ROUTE_INPUTS),$(WAY_ROUTE_OUTPUTS),do-route,$(WAY_DONT_USE))
+	$(call way_stage,route,$(WAY_ROUTE_INPUTS),$(WAY_ROUTE_OUTPUTS),$(WAY_ROUTE_TARGETS),$(WAY_DONT_USE))
 
 # Sign-off timing reads each mode's SDC in a session of its own.
-WAY_RUN = run+RUN_SCRIPT=$(WAY_ROOT)/flow/brc_way/$(1)+RUN_LOG_NAME_STEM=$(2)
 WAY_FINAL_TARGETS = do-finish do-gds \
                     $(call WAY_RUN,final_timing.tcl,6_signoff_func)+WAY_MODE=func \
                     $(call WAY_RUN,final_timing.tcl,6_signoff_shift)+WAY_MODE=shift

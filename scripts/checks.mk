@@ -4,7 +4,7 @@ CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= openroad -python -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
 .PHONY: fourstate test-fourstate test-targets check-targets-way check-targets-top \
-        check-scan-exceptions-way check-scan-exceptions-top test-scan-exceptions
+        check-scan-exceptions-way check-scan-exceptions-top test-scan-exceptions test-clock-trunks
 
 # FOUR-STATE SIMULATION
 fourstate:
@@ -57,3 +57,11 @@ check-scan-exceptions-top:
 test-scan-exceptions:
 	bash $(CHECKS_ROOT)/tests/scan_exceptions/run_tests.sh $(CHECKS_DIR)/test_scan_exceptions \
 	  $(WAY_EXCEPTIONS_NETLIST) $(TOP_EXCEPTIONS_NETLIST)
+
+# CLOCK TRUNK ORDERING
+# The route stage's ordering step, on the partition's global route database
+# with its fixed trunks and on two faulty copies of it
+TRUNK_ODB ?= $(CHECKS_ROOT)/build/brc_way/results/asap7/brc_way/base/5_1_grt.odb
+
+test-clock-trunks:
+	bash $(CHECKS_ROOT)/tests/clock_trunks/run_tests.sh $(CHECKS_DIR)/test_clock_trunks $(TRUNK_ODB)

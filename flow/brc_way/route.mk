@@ -14,6 +14,16 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export WAY_SLEW_MARGIN = 20
 export WAY_CAP_MARGIN = 20
 
+# CLOCK TRUNKS
+# Between the global and the detailed route, the trunks are routed on M5 and
+# M6 from straight via stacks at their pins, and kept as fixed wiring. The
+# legalisation after the repair keeps room for the stacks beside the M5
+# straps.
+export CLOCK_STACK_ROOM_TCL = $(WAY_ROOT)/flow/common/clock_stack_room.tcl
+export CLOCK_STACK_STRAP_LAYERS = M5
+export CLOCK_TRUNK_LAYERS = M5-M6
+export CLOCK_TRUNK_PORTS = clk
+
 # FILL
 # Every row is filled with LVT filler and decap cells, and the taps stay.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \

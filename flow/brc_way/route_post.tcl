@@ -10,8 +10,9 @@ unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold
 
 # A full global route takes about 15 s at this size, so it follows the
-# legalisation in place of the incremental one.
-detailed_placement
+# legalisation in place of the incremental one. The legalisation also keeps
+# the tree cells' trunk pins clear of the M5 straps.
+source $::env(CLOCK_STACK_ROOM_TCL)
 global_route -congestion_iterations 30 \
   -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair.rpt]
 check_placement -verbose
