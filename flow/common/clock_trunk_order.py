@@ -15,7 +15,7 @@ design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 
-fixed = []
+fixed = set()
 for net in block.getNets():
     wire = net.getWire()
     if wire is None:
@@ -24,15 +24,26 @@ for net in block.getNets():
     decoder.begin(wire)
     decoder.next()
     if decoder.getWireType() == "FIXED":
-        fixed.append(net.getName())
+        fixed.add(net.getName())
 if not fixed:
     print("clock_trunk_order: no fixed wiring in 5_2_route.odb, so the trunk step did not run", file=sys.stderr)
     sys.exit(1)
 
+# Ordering works on the whole block, and it would also merge the detailed
+# router's own wires into paths with mixed end extensions, which the GDS
+# writer then draws short. So every other wire is held aside meanwhile.
+held = []
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is not None and net.getName() not in fixed:
+        wire.detach()
+        held.append((wire, net))
 odb.orderWires(design.getLogger(), block)
+for wire, net in held:
+    wire.attach(net)
 
 unconnected = []
-for name in fixed:
+for name in sorted(fixed):
     net = block.findNet(name)
     decoder = odb.dbWireDecoder()
     decoder.begin(net.getWire())
