@@ -580,13 +580,13 @@ script counts violations on each routed database. Every count must be zero.
   routing across the pipe.
 
 The detailed router joins a pin to its net with short M2 to M4 jogs wherever it
-likes, and no setting limits one net's layers at its pins. So the flow routes the
-trunks itself between the global and the detailed route, and hands them to the
-router as fixed wiring:
+likes, and no setting limits one net's layers at its pins. So the partition's flow
+routes the trunks itself between the global and the detailed route, and hands them
+to the router as fixed wiring:
 
 - The legalisation after the repair on the global routes moves each tree cell whose
-  trunk pins lie under a strap (M5 in a partition, M5 and M6 at the top) by whole
-  sites or rows until some part of each pin is 0.1 um clear of it.
+  trunk pins lie under an M5 strap by whole sites until some part of each pin is
+  0.1 um clear of it.
 - Every trunk pin gets a straight via stack to the lowest trunk layer. It starts
   with VIA12 on an M1 access point, and on each layer it runs only to the nearest
   free track of the layer above, so that all of it stays within 0.192 um of the pin
@@ -596,6 +596,10 @@ router as fixed wiring:
   globally again with those wires as obstructions.
 - After the detailed route the trunk wires are ordered from their pins for
   extraction.
+
+The same steps were tried on the top, where the landings run along M6 to a free M7
+track beside the reserve. There the trunks alone still leave two router violations
+at crowded landings, so the top's route stage keeps the router's own trunks for now.
 
 Verification
 ------------

@@ -140,11 +140,11 @@ def add_obstacle(layer_name, shape, owner):
             obstacles.setdefault((layer_name, bx, by), []).append((zone, owner))
 
 
-def blocked(layer_name, shape, owner):
+def blocked(layer_name, shape, owners):
     for bx in range(shape[0] // BUCKET, shape[2] // BUCKET + 1):
         for by in range(shape[1] // BUCKET, shape[3] // BUCKET + 1):
             for zone, other_owner in obstacles.get((layer_name, bx, by), ()):
-                if other_owner != owner and overlaps(shape, zone):
+                if other_owner not in owners and overlaps(shape, zone):
                     return (layer_name, other_owner)
     return None
 
@@ -292,8 +292,51 @@ def build_stack(start, route):
         if layer_name != "M1" and (first != second or index > start):
             wires.append(segment(layer_name, first, second, MIN_AREA_SPAN.get(layer_name, 0)))
         vias.append((layer_name, second[0], second[1]))
-    wires.append(segment(names[landing], route[-1], route[-1], MIN_AREA_SPAN[names[landing]]))
+    wires.append(segment(names[landing], route[-1], landing_end(route[-1]), MIN_AREA_SPAN[names[landing]]))
     return wires, vias
+
+
+# A landing must hold a via to a free track of the layer above, where that
+# layer is a trunk layer with obstructed tracks (the top's M7 reserve).
+upper_name = names[landing + 1] if landing + 1 <= names.index(high_name) else None
+upper_blocked = []
+if upper_name is not None:
+    for obstruction in block.getObstructions():
+        shape = obstruction.getBBox()
+        if shape.getTechLayer().getName() == upper_name:
+            upper_blocked.append(rect_of(shape))
+
+
+def landing_end(point):
+    """Where a landing runs to: over the nearest free track of the layer
+    above when that layer has obstructed tracks, else nowhere."""
+    if not upper_blocked:
+        return point
+    horizontal = db_tech.findLayer(names[landing]).getDirection() == "HORIZONTAL"
+    along_value = point[0] if horizontal else point[1]
+    across_value = point[1] if horizontal else point[0]
+    for track in nearest_tracks(upper_name, along_value, 4):
+        if horizontal and not any(shape[0] <= track <= shape[2] and shape[1] <= across_value <= shape[3]
+                                  for shape in upper_blocked):
+            return (track, point[1])
+        if not horizontal and not any(shape[1] <= track <= shape[3] and shape[0] <= across_value <= shape[2]
+                                      for shape in upper_blocked):
+            return (point[0], track)
+    return point
+
+
+def landing_reaches_up(landing_wire):
+    if not upper_blocked:
+        return True
+    layer_name, first, second, box = landing_wire
+    via = [b for b in VIA[layer_name].getBoxes() if b.getTechLayer().getName() == layer_name][0]
+    centre_y = (box[1] + box[3]) // 2
+    for track in nearest_tracks(upper_name, (box[0] + box[2]) // 2, 3):
+        if track + via.xMin() < box[0] or track + via.xMax() > box[2]:
+            continue
+        if not any(shape[0] <= track <= shape[2] and shape[1] <= centre_y <= shape[3] for shape in upper_blocked):
+            return True
+    return False
 
 
 die = rect_of(block.getDieArea())
@@ -322,13 +365,18 @@ def plan_stack(name, start, points, pin_box, owner):
             if any(not inside(box, zone) for _, _, _, box in wires[:-1]):
                 reasons.append("zone")
                 continue
-            hits = [blocked(layer_name, box, owner) for layer_name, box in shapes if layer_name != "M1"]
+            # Stacks of one net keep their spacing from each other too
+            owners = (owner, "stack:" + name)
+            hits = [blocked(layer_name, box, owners) for layer_name, box in shapes if layer_name != "M1"]
             hits = [hit for hit in hits if hit is not None]
             if hits:
                 reasons.append(hits[0])
                 continue
+            if not landing_reaches_up(wires[-1]):
+                reasons.append("no free track above")
+                continue
             for layer_name, box in shapes:
-                add_obstacle(layer_name, box, owner)
+                add_obstacle(layer_name, box, "stack:" + name)
             return {"wires": wires, "vias": vias, "landing": wires[-1]}
     return None
 
@@ -370,26 +418,19 @@ def pin_points(boxes):
 stacks = {}
 unplanned = []
 failures = {}
+
+
+def plan(name, stack):
+    if stack is None:
+        unplanned.append(name)
+    else:
+        stacks[name] = stack
+
+
+# Ports first, since they have the least room, at the die edge. Where one
+# port's stack takes another's room, the one left out goes first next time.
+ports = []
 for net in trunks:
-    owner = net.getName()
-    for iterm in net.getITerms():
-        master = iterm.getInst().getMaster()
-        if master.isCore():
-            stack = plan_stack(iterm.getName(), 0, cell_points(iterm), rect_of(iterm.getBBox()), owner)
-        else:
-            boxes = []
-            for mpin in iterm.getMTerm().getMPins():
-                for shape in mpin.getGeometry():
-                    if shape.getTechLayer() is not None and shape.getTechLayer().getType() == "ROUTING":
-                        boxes.append((shape.getTechLayer().getName(), placed(iterm.getInst(), shape)))
-            start, points = pin_points(boxes)
-            if start >= landing:
-                continue
-            stack = plan_stack(iterm.getName(), start, points, rect_of(iterm.getBBox()), owner)
-        if stack is None:
-            unplanned.append(iterm.getName())
-        else:
-            stacks[iterm.getName()] = stack
     for bterm in net.getBTerms():
         boxes = [(shape.getTechLayer().getName(), rect_of(shape)) for bpin in bterm.getBPins() for shape in bpin.getBoxes()]
         start, points = pin_points(boxes)
@@ -397,11 +438,32 @@ for net in trunks:
             continue
         pin_box = (min(b[0] for _, b in boxes), min(b[1] for _, b in boxes),
                    max(b[2] for _, b in boxes), max(b[3] for _, b in boxes))
-        stack = plan_stack("port:" + bterm.getName(), start, points, pin_box, owner)
-        if stack is None:
-            unplanned.append("port:" + bterm.getName())
-        else:
-            stacks["port:" + bterm.getName()] = stack
+        ports.append(("port:" + bterm.getName(), start, points, pin_box, net.getName()))
+placed_ports = {}
+for attempt in range(len(ports)):
+    saved = {key: list(value) for key, value in obstacles.items()}
+    placed_ports = {port[0]: plan_stack(*port) for port in ports}
+    left = [port for port in ports if placed_ports[port[0]] is None]
+    if not left or attempt == len(ports) - 1:
+        break
+    obstacles.clear()
+    obstacles.update(saved)
+    ports = left + [port for port in ports if placed_ports[port[0]] is not None]
+for name, stack in placed_ports.items():
+    plan(name, stack)
+for net in trunks:
+    for iterm in net.getITerms():
+        if iterm.getInst().getMaster().isCore():
+            plan(iterm.getName(), plan_stack(iterm.getName(), 0, cell_points(iterm), rect_of(iterm.getBBox()), net.getName()))
+            continue
+        boxes = []
+        for mpin in iterm.getMTerm().getMPins():
+            for shape in mpin.getGeometry():
+                if shape.getTechLayer() is not None and shape.getTechLayer().getType() == "ROUTING":
+                    boxes.append((shape.getTechLayer().getName(), placed(iterm.getInst(), shape)))
+        start, points = pin_points(boxes)
+        if start < landing:
+            plan(iterm.getName(), plan_stack(iterm.getName(), start, points, rect_of(iterm.getBBox()), net.getName()))
 print(f"clock_trunks: {len(stacks)} pin stacks, {len(unplanned)} pins without a stack")
 for name in unplanned:
     print(f"clock_trunks: no stack for {name}: {sorted(set(map(str, failures.get(name, ['no access point']))))}")
