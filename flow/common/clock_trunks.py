@@ -755,21 +755,13 @@ for net in trunks:
                 encoder.addTechVia(found)
             else:
                 encoder.addVia(found)
-    # A patch is written as a wire of the layer's width, so that the ordered
-    # wire below holds no patch records.
+    # Patches are written as the router writes them, a rectangle about a
+    # point. A wrong-way wire in their place reads back narrower from DEF.
     for layer_name, shape in patches[net.getName()]:
-        width = target_tech.findLayer(layer_name).getWidth()
-        half = width // 2
         center_x, center_y = (shape[0] + shape[2]) // 2, (shape[1] + shape[3]) // 2
-        if shape[2] - shape[0] == width and shape[3] - shape[1] > width:
-            first, second = (center_x, shape[1] + half), (center_x, shape[3] - half)
-        elif shape[3] - shape[1] == width and shape[2] - shape[0] > width:
-            first, second = (shape[0] + half, center_y), (shape[2] - half, center_y)
-        else:
-            fail(f"{net.getName()}: patch {layer_name} {shape} is not one wire wide")
         new_path(layer_name)
-        encoder.addPoint(*first)
-        encoder.addPoint(*second)
+        encoder.addPoint(center_x, center_y)
+        encoder.addRect(shape[0] - center_x, shape[1] - center_y, shape[2] - center_x, shape[3] - center_y)
     encoder.end()
 # The wires stay unordered, one path for each wire, via and patch, as the
 # detailed router writes its own. The router reads fixed wiring shape by
