@@ -356,7 +356,11 @@ Faults found in the first full pass
        is not done.
      - brc_top_route_5 (GRT-0116). A trial with the routing grid's origin
        moved gave the same cells and overflow. Clean run 2, on the views of
-       main's flow, has no overflow (brc_top_route_6).
+       main's flow, has no overflow (brc_top_route_6). The partition's new
+       trunk stage (293618e) keeps the trunks on the partition's own layers,
+       and in trial 2 it moved only the north edge of the abstract's
+       obstruction (127.994 to 127.667 um). The top has not been built on
+       those views (runs/brc_way_clock_rule_4.rst).
 
 Collisions at the ports
 -----------------------

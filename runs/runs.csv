@@ -36,3 +36,5 @@ brc_way_eco_5,brc_way,67bb8db,views,11.3,0.0,9.9,0,0,3440.3,26655,"clean run 2 f
 brc_way_signoff_10,brc_way,67bb8db,signoff,11.3,0.0,9.9,0,0,3440.3,26655,"SIGNOFF PASS recorded; clean run 2; every figure as brc_way_signoff_9 except bench time 47.4 s; signoff --release on the same database also SIGNOFF PASS"
 brc_top_route_6,brc_top,67bb8db,views,15.4,0.0,5.0,0,0,6540.1,45016,"clean run 2 from an empty build folder at 12 threads; first global route 0 overflow, 1,053,759 um; route and final databases equal brc_top_route_4 byte for byte; eco hold 86 RVT swaps; clock trunk rule 1,366 (89 links, 1,178 jogs, 99 runs)"
 brc_top_signoff_9,brc_top,67bb8db,signoff,15.4,0.0,5.0,0,0,6540.1,45016,"SIGNOFF PASS recorded; clean run 2; every figure as brc_top_signoff_8 except bench time 58.3 s (beside the top's build); signoff --release on the same database also SIGNOFF PASS; scan shift, four-state, targets and flat timing pass; rule counts fail on the clock trunk rule"
+brc_way_eco_6,brc_way,293618e,views,10.0,0.0,10.1,0,0,3440.3,26655,"trial 2: route, final, eco and views from clean run 2's clock-tree database in a scratch clone; the route stage routes and fixes the clock trunks (552 stacks, 136 trunks); detailed route 0 violations in 2,243 s; clock trunk rule 0, padding 0, M7 0; runs/brc_way_clock_rule_4.rst"
+brc_way_signoff_11,brc_way,293618e,signoff,10.0,0.0,10.1,0,0,3440.3,26655,"SIGNOFF FAIL on routing alone: 4 corner-spacing markers on trunk nets (M5 1, M6 3); DRC, LVS, timing, IR 0.48%, skew 58.0 ps, port skew 38.4 ps, clock slew 34.2 ps, bench, mutants and coverage pass; not recorded in signoff.csv"

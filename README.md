@@ -21,6 +21,15 @@ and one target stays open. The run's final databases are those of release 1.0
 (tag `v1.0`, b9ce6d7, runs/brc_release_2.rst) byte for byte, so the release
 is now also reproduced from an empty folder by main's flow.
 
+Since clean run 2 the partition's route stage routes its clock trunks itself
+and hands them to the detailed router as fixed wiring (a66e4d9, 293618e,
+25f87a2). In trial 2, run from clean run 2's placed partition, the
+partition's trunk rule count fell from 421 to 0
+(runs/brc_way_clock_rule_4.rst). The top keeps the router's own trunks,
+because its trunks alone still leave two router violations. Main's flow has
+not had a clean run since this change, and the figures below are clean run
+2's.
+
 ## Targets and results
 
 Figures are those of clean run 2 at 67bb8db, whose databases equal release
@@ -45,7 +54,7 @@ brc_top_route_6.
 | partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, clean run 2 |
 | router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_5, brc_top_route_6 |
 | DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_10, brc_top_signoff_9 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,366, 0, 0 (top); trunk missed | `make rules-count`, clean run 2 |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,366, 0, 0 (top); trunk missed. Way 0, 0, 0 in trial 2 of the new route stage (293618e) | `make rules-count`, clean run 2; runs/brc_way_clock_rule_4.rst |
 | static IR drop, way | 1% | 0.45% VDD, 0.50% VSS | brc_way_signoff_10 |
 | static IR drop, top | 2% | 1.30% VDD, 1.32% VSS | brc_top_signoff_9 |
 | static IR drop, both levels | 3% | VDD 1.75%, VSS 1.82% | `make check-targets-top`, clean run 2 |
@@ -126,26 +135,26 @@ sorts the clock trunk rule's segments by kind. Other targets:
 `make flat-timing`, `make test-scan` (the scan simulation's own bad-input
 tests, outside CI), `make check-scan-exceptions-way` and `-top` (the proof
 for the top's two func false paths into scan data, on the routed netlists)
-and `make test-scan-exceptions` (that check's bad-input tests, outside CI).
+and `make test-scan-exceptions` (that check's bad-input tests, outside CI),
+and `make test-clock-trunks` (the trunk ordering step on the partition's
+global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
-- The clock trunk layer rule: 421 segments in the partition (44 pin links,
-  354 pin access jogs, 23 runs) and 1,366 at the top (89, 1,178 and 99),
-  against 0, in clean run 2. Five attempts at the partition missed it
-  (runs/brc_way_clock_rule_1.rst to _3.rst): a reroute of the whole database
-  with M2 to M4 blocked outside pin windows (stopped at 27 GB), the trunks
-  alone rerouted inside such windows (78 left, 379 router violations), the
-  trunks routed globally alone (382), the trunks routed first with separated
-  windows (82 router markers and a router crash), and the clock nets routed
-  alone in an otherwise empty design (384, or 288 with 0.285 um routing
-  cells). The last shows that the jogs are not caused by the signal nets, so
-  routing the trunks before them cannot reach 0. The method left to try, a
-  scripted stage that straightens each jog on the routed database, is not
-  built. The third attempt reached a sign-off run, and the top then stopped
-  in global route with 35 overflowing edges at the south partitions' pin edge
-  (runs/brc_release_1.rst), so it was withdrawn. No method has been carried
-  to the top.
+- The clock trunk layer rule: 1,366 segments at the top in clean run 2
+  (89 pin links, 1,178 pin access jogs, 99 runs), against 0. The partition's
+  421 are gone in trial 2 of the new route stage, which builds straight via
+  stacks at the trunk pins, routes the trunks alone from the stack tops and
+  fixes them before the detailed route (runs/brc_way_clock_rule_4.rst). On
+  the top's database the same step planned all 1,497 stacks, but the trunks
+  alone kept 2 router violations where three landings share an M6 track
+  between reserved M7 tracks, so the top's route stage is unchanged. Five
+  earlier attempts at the partition are in runs/brc_way_clock_rule_1.rst to
+  _3.rst. Trial 2 is not a clean run: it started from clean run 2's placed
+  and clock-tree partition, and its route stage ran at 293618e, before the
+  script gained the top's pieces (25f87a2). The partition's new views also
+  change the top's inputs, so the top rebuilds from synthesis in the next
+  clean run.
 - The top's global route on the views of a partition with trunk routing
   overflowed (brc_top_route_5). Its one leftover routing cell lies inside a
   south partition's obstruction next to a corner pin, and we did not find why
