@@ -90,7 +90,46 @@ from the same clock-tree database::
   clock_trunks: trunks routed alone in 143 s
   clock_trunks: 136 trunk nets written as fixed wiring to .../5_1_grt.odb, 4523 wires marked for the global route
 
-Its detailed route was still running when this part was written.
+The trunks alone were routed with 0 violations. The detailed route went
+from 8,004 violations to 0 in seven passes (901, 536, 9, 2, 2, 0) in
+1,743 s. Before the ECO func setup at SS was -11.9 ps on 2 endpoints, and
+after it +11.6 ps, with hold at FF +10.5 ps in the flow's report.
+``make rules-count`` on the final database gives 0, 0 and 0, the scan shift
+passes every chain (8 chains, 3,029 stages) and ``make check-targets-way``
+passes.
+
+Sign-off failed again on routing alone, now with 6 markers, all on trunk
+nets::
+
+  FAIL  routing      5 of 7 items passed
+        fail rules/Corner_Spacing/M6: 3 ... clknet_2_3_0_c4_key_clk at 82.020 60.400 um,
+             clknet_3_1__leaf_c5_data_clk at 61.716 41.264 um, ... at 61.716 41.328 um
+        fail rules/Lef58EolKeepOut/M4: 3 ... clknet_3_1__leaf_c5_data_clk at 66.620 41.088 um,
+             ... at 66.620 41.100 um, ... at 66.620 41.112 um
+
+The M5 marker between two landings of one net is gone. The three M6
+markers are at exactly the places of trial 2, so the patches were not their
+cause. They lie in the trunk route itself, which the router reported clean
+when it routed the trunks alone; why sign-off's check, which reads the
+wires back from DEF, sees a 2 nm corner gap there was not found. The M4
+markers are new: one stack's M4 step ends beside another stack of the same
+net, and the planner keeps 0.040 um on M4 where the kit's end-of-line
+keep-out extends 0.048 um. Both stand in signoff/pending with these figures.
+Every other group passes (28 of 29 run): DRC, LVS, timing with setup
++11.6 ps at SS and hold +10.0 ps at FF, IR drop 0.48%, register skew
+58.1 ps, port-register skew 38.3 ps, clock slew 34.2 ps, the bench, gate
+simulation, mutants and coverage.
+
+=======================================  ================  ================
+figure                                   clean run 2       trial 3
+=======================================  ================  ================
+clock trunk segments (rule count)        421               0
+routing markers in sign-off              0                 6 (trunk nets)
+setup at SS / hold at FF, sign-off       +11.3 / +9.9 ps   +11.6 / +10.0 ps
+register skew / port-register skew, SS   59.5 / 41.1 ps    58.1 / 38.3 ps
+IR drop, VDD                             0.45%             0.48%
+wire length                              210,844 um        209,735 um
+=======================================  ================  ================
 
 Top, trial on clean run 2's database
 ------------------------------------

@@ -38,3 +38,5 @@ brc_top_route_6,brc_top,67bb8db,views,15.4,0.0,5.0,0,0,6540.1,45016,"clean run 2
 brc_top_signoff_9,brc_top,67bb8db,signoff,15.4,0.0,5.0,0,0,6540.1,45016,"SIGNOFF PASS recorded; clean run 2; every figure as brc_top_signoff_8 except bench time 58.3 s (beside the top's build); signoff --release on the same database also SIGNOFF PASS; scan shift, four-state, targets and flat timing pass; rule counts fail on the clock trunk rule"
 brc_way_eco_6,brc_way,293618e,views,10.0,0.0,10.1,0,0,3440.3,26655,"trial 2: route, final, eco and views from clean run 2's clock-tree database in a scratch clone; the route stage routes and fixes the clock trunks (552 stacks, 136 trunks); detailed route 0 violations in 2,243 s; clock trunk rule 0, padding 0, M7 0; runs/brc_way_clock_rule_4.rst"
 brc_way_signoff_11,brc_way,293618e,signoff,10.0,0.0,10.1,0,0,3440.3,26655,"SIGNOFF FAIL on routing alone: 4 corner-spacing markers on trunk nets (M5 1, M6 3); DRC, LVS, timing, IR 0.48%, skew 58.0 ps, port skew 38.4 ps, clock slew 34.2 ps, bench, mutants and coverage pass; not recorded in signoff.csv"
+brc_way_eco_7,brc_way,49e8d34,views,11.6,0.0,10.0,0,0,3440.3,26655,"trial 3: main's partition flow at 49e8d34 from clean run 2's clock-tree database in a scratch clone; detailed route 0 violations in 1,743 s; clock trunk rule 0, padding 0, M7 0; scan shift and targets pass"
+brc_way_signoff_12,brc_way,49e8d34,signoff,11.6,0.0,10.0,0,0,3440.3,26655,"SIGNOFF FAIL on routing alone: 3 corner-spacing markers on M6 and 3 end-of-line keep-out markers on M4, all on trunk nets, now in signoff/pending; 28 groups pass; IR 0.48%, skew 58.1 ps, port skew 38.3 ps, clock slew 34.2 ps; not recorded in signoff.csv"

@@ -24,11 +24,14 @@ is now also reproduced from an empty folder by main's flow.
 Since clean run 2 the partition's route stage routes its clock trunks itself
 and hands them to the detailed router as fixed wiring (a66e4d9, 293618e,
 25f87a2). In trial 2, run from clean run 2's placed partition, the
-partition's trunk rule count fell from 421 to 0
-(runs/brc_way_clock_rule_4.rst). The top keeps the router's own trunks,
-because its trunks alone still leave two router violations. Main's flow has
-not had a clean run since this change, and the figures below are clean run
-2's.
+partition's trunk rule count fell from 421 to 0, and in trial 3 at 49e8d34
+it stayed 0 (runs/brc_way_clock_rule_4.rst). The partition's sign-off of
+trial 3 fails on routing alone, with 6 spacing markers on trunk wires that
+signoff/pending lists, so a clean run of main's flow would now give the
+partition SIGNOFF OPEN rather than PASS. The top keeps the router's own
+trunks, because its trunks alone still leave two router violations. Main's
+flow has not had a clean run since this change, and the figures below are
+clean run 2's.
 
 ## Targets and results
 
@@ -54,7 +57,7 @@ brc_top_route_6.
 | partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, clean run 2 |
 | router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_5, brc_top_route_6 |
 | DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_10, brc_top_signoff_9 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,366, 0, 0 (top); trunk missed. Way 0, 0, 0 in trial 2 of the new route stage (293618e) | `make rules-count`, clean run 2; runs/brc_way_clock_rule_4.rst |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,366, 0, 0 (top); trunk missed. Way 0, 0, 0 in trials 2 and 3 of the new route stage (293618e, 49e8d34) | `make rules-count`, clean run 2; runs/brc_way_clock_rule_4.rst |
 | static IR drop, way | 1% | 0.45% VDD, 0.50% VSS | brc_way_signoff_10 |
 | static IR drop, top | 2% | 1.30% VDD, 1.32% VSS | brc_top_signoff_9 |
 | static IR drop, both levels | 3% | VDD 1.75%, VSS 1.82% | `make check-targets-top`, clean run 2 |
@@ -150,11 +153,16 @@ global route database and on two bad copies of it, outside CI).
   alone kept 2 router violations where three landings share an M6 track
   between reserved M7 tracks, so the top's route stage is unchanged. Five
   earlier attempts at the partition are in runs/brc_way_clock_rule_1.rst to
-  _3.rst. Trial 2 is not a clean run: it started from clean run 2's placed
-  and clock-tree partition, and its route stage ran at 293618e, before the
-  script gained the top's pieces (25f87a2). The partition's new views also
-  change the top's inputs, so the top rebuilds from synthesis in the next
-  clean run.
+  _3.rst. Trials 2 and 3 are not clean runs: they started from clean run
+  2's placed and clock-tree partition. Trial 3 ran main's partition flow at
+  49e8d34. The partition's new views also change the top's inputs, so the
+  top rebuilds from synthesis in the next clean run.
+- The partition's sign-off with the new route stage (trial 3) fails on
+  routing alone: 3 corner-spacing markers with 2 nm corner gaps on trunk
+  wires of neighbouring M6 tracks, whose cause is not found, and 3
+  end-of-line keep-out markers on M4 between two stacks of one net. Both are
+  in signoff/pending. Every other check passes, with setup +11.6 ps at SS
+  and hold +10.0 ps at FF in sign-off.
 - The top's global route on the views of a partition with trunk routing
   overflowed (brc_top_route_5). Its one leftover routing cell lies inside a
   south partition's obstruction next to a corner pin, and we did not find why
