@@ -114,7 +114,9 @@ when it routed the trunks alone; why sign-off's check, which reads the
 wires back from DEF, sees a 2 nm corner gap there was not found. The M4
 markers are new: one stack's M4 step ends beside another stack of the same
 net, and the planner keeps 0.040 um on M4 where the kit's end-of-line
-keep-out extends 0.048 um. Both stand in signoff/pending with these figures.
+keep-out extends 0.048 um. Both stand in signoff/pending with these figures,
+and with those rows the routing group of trial 3's database reads open
+(``signoff run --only routing``), so its full sign-off would be SIGNOFF OPEN.
 Every other group passes (28 of 29 run): DRC, LVS, timing with setup
 +11.6 ps at SS and hold +10.0 ps at FF, IR drop 0.48%, register skew
 58.1 ps, port-register skew 38.3 ps, clock slew 34.2 ps, the bench, gate
