@@ -22,8 +22,8 @@ and one target stays open. The run's final databases are those of release 1.0
 is now also reproduced from an empty folder by main's flow.
 
 Since clean run 2 the partition's route stage routes its clock trunks itself
-and hands them to the detailed router as fixed wiring (a66e4d9, 293618e,
-25f87a2). In trial 2, run from clean run 2's placed partition, the
+and hands them to the detailed router as fixed wiring (a66e4d9 to
+49e8d34). In trial 2, run from clean run 2's placed partition, the
 partition's trunk rule count fell from 421 to 0, and in trial 3 at 49e8d34
 it stayed 0 (runs/brc_way_clock_rule_4.rst). The partition's sign-off of
 trial 3 fails on routing alone, with 6 spacing markers on trunk wires that
