@@ -78,7 +78,8 @@ TOP_GRT_INPUTS = build/brc_top/stamps/place flow/brc_top/spine_route.tcl
 TOP_CTS_INPUTS = build/brc_top/stamps/place constraints/brc_top.flow.sdc \
                  $(addprefix flow/brc_top/,cts.mk cts_pre.tcl cts_post.tcl cts_balance.tcl clock_slew.tcl clock_report.tcl)
 TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk route_pre.tcl route_post.tcl cts_balance.tcl \
-                   clock_slew.tcl clock_report.tcl)
+                   clock_slew.tcl clock_report.tcl) flow/common/clock_stack_room.tcl flow/common/clock_trunks.py \
+                   flow/common/clock_trunk_guides.tcl flow/common/clock_trunk_order.py
 TOP_ECO_INPUTS = build/brc_top/stamps/final flow/brc_top/eco.mk flow/common/eco_timing.tcl flow/common/eco_hold.tcl \
                  flow/common/clock_gate_liberty.tcl \
                  $(addprefix flow/brc_top/,final.mk final_timing.tcl) \
@@ -114,8 +115,8 @@ TOP_HANDOFF = $(TOP_WORK)/handoff
 TOP_VIEWS_OUTPUTS = $(addprefix $(TOP_HANDOFF)/,brc_top.lef brc_top_slow.lib brc_top_typical.lib brc_top_fast.lib \
                       brc_top.v brc_top_slow.spef brc_top_fast.spef brc_top.sdc brc_top.gds)
 TOP_CTS_OUTPUTS = $(addprefix $(TOP_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
-TOP_ROUTE_OUTPUTS = $(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb \
-                      5_route.odb 5_route.sdc)
+TOP_ROUTE_OUTPUTS = $(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc 5_1_trunks_alone.odb 5_2_route.odb \
+                      5_3_fillcell.odb 5_route.odb 5_route.sdc)
 TOP_FINAL_OUTPUTS = $(addprefix $(TOP_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb \
                       6_final.def 6_final.v 6_final.spef 6_final.gds) \
                     $(addprefix $(TOP_WORK)/reports/asap7/brc_top/base/,6_signoff_func.rpt 6_signoff_shift.rpt)
@@ -196,11 +197,20 @@ top-cts: top-place
 	  { echo "brc_top cts: the routed partition's views are missing: make way-views first"; exit 1; }
 	$(call top_stage,cts,$(TOP_CTS_INPUTS),$(TOP_CTS_OUTPUTS),do-cts,$(TOP_DONT_USE))
 
+# A script run as a flow target: script relative to flow/brc_top, log name
+TOP_RUN = run+RUN_SCRIPT=$(TOP_ROOT)/flow/brc_top/$(1)+RUN_LOG_NAME_STEM=$(2)
+
+# The clock trunks are routed and fixed in the global route database before
+# the detailed route.
+TOP_ROUTE_TARGETS = do-5_1_grt $(call TOP_RUN,../common/clock_trunks.py,5_1_trunks) \
+                    $(call TOP_RUN,../common/clock_trunk_guides.tcl,5_1_trunk_guides) \
+                    do-5_2_route $(call TOP_RUN,../common/clock_trunk_order.py,5_2_trunk_order) \
+                    do-5_3_fillcell do-5_route do-5_route.sdc
+
 top-route: top-cts
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_OUTPUTS),do-route,$(TOP_DONT_USE))
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_OUTPUTS),$(TOP_ROUTE_TARGETS),$(TOP_DONT_USE))
 
 # Sign-off timing reads each mode's SDC in a session of its own.
-TOP_RUN = run+RUN_SCRIPT=$(TOP_ROOT)/flow/brc_top/$(1)+RUN_LOG_NAME_STEM=$(2)
 TOP_FINAL_TARGETS = do-finish do-gds \
                     $(call TOP_RUN,final_timing.tcl,6_signoff_func)+TOP_MODE=func \
                     $(call TOP_RUN,final_timing.tcl,6_signoff_shift)+TOP_MODE=shift

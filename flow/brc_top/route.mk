@@ -25,6 +25,21 @@ export TOP_SLEW_MARGIN = 35
 export TOP_CAP_MARGIN = 20
 export TOP_MAX_WIRE_UM = 120
 
+# CLOCK TRUNKS
+# Between the global and the detailed route, the trunks are routed on M6 and
+# M7 from straight via stacks at their pins, and kept as fixed wiring. The
+# legalisation after the repair keeps room for the stacks beside the M5 and
+# M6 straps.
+export CLOCK_STACK_ROOM_TCL = $(TOP_ROOT)/flow/common/clock_stack_room.tcl
+export CLOCK_STACK_STRAP_LAYERS = M5 M6
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_TRUNK_PORTS = clk pclk
+# A pin that gets no legal stack, or a net that the trunk route alone leaves
+# in violation, goes to the detailed router with its net, as a signal net. The
+# step prints each such net, and the clock trunk rule counts its segments.
+export CLOCK_TRUNK_PARTIAL = 1
+export CLOCK_TRUNK_DROP_VIOLATING = 1
+
 # FILL
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
                     DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \

@@ -61,7 +61,8 @@ if {[llength $balance_pins]} {
 source [file join [file dirname [info script]] clock_slew.tcl]
 ::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route" "" global_routing
 
-detailed_placement
+# The legalisation also keeps the tree cells' trunk pins clear of the straps.
+source $::env(CLOCK_STACK_ROOM_TCL)
 global_route -congestion_iterations 30 \
   -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_repair.rpt]
 check_placement -verbose

@@ -17,7 +17,11 @@ parser.add_argument("--layers", default=os.environ.get("CLOCK_TRUNK_LAYERS"),
                     help="trunk layers, for example M5-M6")
 parser.add_argument("--clock-ports", nargs="+", default=os.environ.get("CLOCK_TRUNK_PORTS", "").split())
 parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_CORES", "4")))
-parser.add_argument("--partial", action="store_true", help="leave nets with an unplanned pin to the router")
+parser.add_argument("--partial", action="store_true", default=os.environ.get("CLOCK_TRUNK_PARTIAL") == "1",
+                    help="leave nets with an unplanned pin to the detailed router")
+parser.add_argument("--drop-violating", action="store_true",
+                    default=os.environ.get("CLOCK_TRUNK_DROP_VIOLATING") == "1",
+                    help="leave nets that the trunk route alone leaves in violation to the detailed router")
 args = parser.parse_args()
 if not args.layers or not args.clock_ports:
     print("clock_trunks: trunk layers and clock ports are required", file=sys.stderr)
@@ -50,9 +54,10 @@ if low_name not in ("M5", "M6"):
 
 # Pin access shapes below the trunk layers stay within this distance of
 # their pin, as the clock trunk rule allows. Other nets' shapes are kept this
-# far from the stacks, the largest end-of-line and corner spacing in the kit.
+# far from the stacks, the largest end-of-line and corner spacing in the kit:
+# on M4 to M7 the end-of-line keep-out reaches 0.048 um ahead of a wire end.
 STUB = round(0.192 * dbu)
-MARGIN = {"M1": 25, "M2": 25, "M3": 25, "M4": 40, "M5": 40, "M6": 40, "M7": 40,
+MARGIN = {"M1": 25, "M2": 25, "M3": 25, "M4": 48, "M5": 48, "M6": 48, "M7": 48,
           "V1": 18, "V2": 18, "V3": 34, "V4": 48, "V5": 48, "V6": 48}
 # Wide metal on M4 and above (straps) needs 0.072 um, by the layers' spacing tables.
 WIDE = {"M4": 24, "M5": 24, "M6": 32, "M7": 32}
@@ -523,19 +528,57 @@ odb.write_db(block.getDb(), args.scratch)
 if not os.path.exists(report):
     fail(f"the detailed route of the trunks alone ended without its report {report}")
 with open(report) as stream:
-    violations = [line.strip() for line in stream if line.startswith("violation type")]
-if violations:
+    lines = stream.read().splitlines()
+violations = [line.strip() for line in lines if line.startswith("violation type")]
+if violations and not args.drop_violating:
     fail(f"the trunk route alone leaves {len(violations)} violations, listed in {report}")
+# With --drop-violating, each net named in a violation is left out of the
+# trunks and goes to the detailed router as a signal net. Leaving a net's
+# wires out cannot break the other trunks' spacing, so the rest stay clean.
+# Every violation must name a trunk net, or the step fails.
+dropped = set()
+sources = [line.strip() for line in lines if line.strip().startswith("srcs:")]
+if len(sources) != len(violations):
+    fail(f"{len(violations)} violations but {len(sources)} source lines in {report}")
+for line in sources:
+    # The report escapes hierarchy separators and brackets with a backslash.
+    named = {name for token in line.split() if token.startswith("net:")
+             for name in (token[len("net:"):], token[len("net:"):].replace("\\", ""))}
+    named &= trunk_names
+    if not named:
+        fail(f"a violation in {report} names no trunk net: {line}")
+    dropped |= named
+if dropped:
+    print(f"clock_trunks: the trunk route alone leaves {len(violations)} violations on {len(dropped)} nets, "
+          f"which go to the detailed router: {' '.join(sorted(dropped))}")
+    trunks = [net for net in trunks if net.getName() not in dropped]
+    trunk_names -= dropped
 
 
 # TRANSFER
 # The trunk route is decoded shape by shape and written, with the stacks, as
 # fixed wiring of the real nets, which the detailed router then keeps.
+# The decoder's getRect takes output arguments, which the Python binding
+# cannot pass, so a patch's offsets are read from the wire's own records: a
+# RECT opcode holds the first offset and three operands follow it.
+WIRE_OPCODE_MASK = 0x1F
+WIRE_RECT = 14
+
+
+def wire_rects(wire):
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_RECT:
+            rects.append(tuple(wire.getData(index + offset) for offset in range(4)))
+    return rects
+
+
 def decode(net):
     items = []
     wire = net.getWire()
     if wire is None:
         return items
+    rects = wire_rects(wire)
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     points = {}
@@ -568,19 +611,31 @@ def decode(net):
             current = (current[0], current[1], None)
             points[decoder.getJunctionId()] = current
         elif opcode == odb.dbWireDecoder.RECT:
-            patched.add(net.getName())
+            if not rects:
+                fail(f"{net.getName()}: more patches decoded than the wire records hold")
+            items.append(("rect", layer, (current[0], current[1], None), rects.pop(0)))
         elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM):
             continue
         else:
             fail(f"unknown wire opcode {opcode} in {net.getName()}")
+    if rects:
+        fail(f"{net.getName()}: {len(rects)} patch records were not decoded")
     return items
 
 
+def patch_shape(item):
+    _, layer, point, deltas = item
+    return (layer.getName(), (point[0] + deltas[0], point[1] + deltas[1], point[0] + deltas[2], point[1] + deltas[3]))
+
+
 def wire_shapes(net):
+    """Every shape of the net's wire: paths and vias by the path iterator,
+    which skips patches, and the patches from the wire's records."""
     shapes = []
     wire = net.getWire()
     if wire is None:
         return shapes
+    shapes += [patch_shape(item) for item in decode(net) if item[0] == "rect"]
     path_itr = odb.dbWirePathItr()
     path_itr.begin(wire)
     path = odb.dbWirePath()
@@ -660,6 +715,9 @@ def item_shapes(items):
         if item[0] == "via":
             shapes += via_boxes(item[2], item[3][0], item[3][1])
             continue
+        if item[0] == "rect":
+            shapes.append(patch_shape(item))
+            continue
         _, layer, rule, first, second = item
         half = width_of(layer, rule) // 2
         ends = []
@@ -675,17 +733,18 @@ def item_shapes(items):
     return shapes
 
 
-# Patches (RECT records) are not read by the decoder here, so they are taken
-# as the shapes of the routed wire that no decoded wire or via explains.
-patched = set()
+# The router's patches (RECT records) are decoded with the wires and vias, and
+# every shape of the routed wire must be explained by them.
 expected = {net.getName(): wire_shapes(net) for net in trunks}
 routed = {net.getName(): settle_extensions(decode(net), expected[net.getName()]) for net in trunks}
-patches = {}
+patch_count = 0
 for net in trunks:
     explained = set(item_shapes(routed[net.getName()]))
-    patches[net.getName()] = [shape for shape in expected[net.getName()] if shape not in explained]
-    if patches[net.getName()] and net.getName() not in patched:
-        fail(f"{net.getName()}: decoded wire leaves {patches[net.getName()][:3]} unexplained")
+    unexplained = [shape for shape in expected[net.getName()] if shape not in explained]
+    if unexplained:
+        fail(f"{net.getName()}: decoded wire leaves {unexplained[:3]} unexplained")
+    patch_count += sum(1 for item in routed[net.getName()] if item[0] == "rect")
+print(f"clock_trunks: {patch_count} router patches in the trunk route")
 scratch_pins = {net.getName(): [bterm.getName()[len("stack:"):] for bterm in net.getBTerms()
                                 if bterm.getName().startswith("stack:")] for net in trunks}
 
@@ -755,13 +814,14 @@ for net in trunks:
                 encoder.addTechVia(found)
             else:
                 encoder.addVia(found)
-    # Patches are written as the router writes them, a rectangle about a
-    # point. A wrong-way wire in their place reads back narrower from DEF.
-    for layer_name, shape in patches[net.getName()]:
-        center_x, center_y = (shape[0] + shape[2]) // 2, (shape[1] + shape[3]) // 2
-        new_path(layer_name)
-        encoder.addPoint(center_x, center_y)
-        encoder.addRect(shape[0] - center_x, shape[1] - center_y, shape[2] - center_x, shape[3] - center_y)
+        elif item[0] == "rect":
+            # A patch is written as the router writes it, a rectangle about
+            # a point. Without the patches the route has gaps that the router
+            # had filled, such as 2 nm corner gaps between via enclosures.
+            _, layer, point, deltas = item
+            new_path(layer.getName())
+            encoder.addPoint(point[0], point[1])
+            encoder.addRect(*deltas)
     encoder.end()
 # The wires stay unordered, one path for each wire, via and patch, as the
 # detailed router writes its own. The router reads fixed wiring shape by

@@ -5,7 +5,7 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--edit", required=True, choices=["far_pin", "no_fixed"])
+parser.add_argument("--edit", required=True, choices=["far_pin", "no_fixed", "list_fixed"])
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -26,6 +26,14 @@ def fixed(net):
 trunks = sorted((net for net in block.getNets() if fixed(net)), key=lambda net: net.getName())
 if not trunks:
     raise SystemExit("make_bad: no fixed trunk wiring in the input")
+
+# LIST FIXED
+# Not a fault: writes the names of the nets with fixed wiring to --out.
+if args.edit == "list_fixed":
+    with open(args.out, "w") as stream:
+        stream.write("".join(net.getName() + "\n" for net in trunks))
+    print(f"make_bad: listed {len(trunks)} nets in {args.out}")
+    raise SystemExit(0)
 
 # FAR PIN
 # A signal buffer's input moves onto the first trunk, which its wire does not reach.

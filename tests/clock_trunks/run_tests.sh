@@ -41,6 +41,21 @@ mkdir -p "$test_dir"
 order good "$source_odb"
 check "good: every trunk pin is reached" "[ $status -eq 0 ] && grep -q 'trunk wires ordered' '$test_dir/good.log'"
 
+# THE ROUTER'S PATCHES
+# Ordering drops patches, and the step writes them back: the ordered trunk
+# nets hold as many as the fixed wiring did, and the input holds some.
+patches() {
+  openroad -no_splash -exit -python "$repo/tests/clock_trunks/count_patches.py" --odb "$1" --nets "$test_dir/trunk_nets.txt" \
+    2>/dev/null | sed -n 's/^count_patches: \([0-9]*\) patches.*/\1/p'
+}
+openroad -no_splash -exit -python "$repo/tests/clock_trunks/make_bad.py" --odb "$source_odb" \
+  --out "$test_dir/trunk_nets.txt" --edit list_fixed > "$test_dir/list_fixed.log" 2>&1
+before=$(patches "$source_odb")
+after=$(patches "$test_dir/good/5_2_route.odb")
+echo "  patches: ${before:-none} in the fixed wiring, ${after:-none} after ordering"
+check "good: the fixed wiring holds patches" "[ -n '$before' ] && [ '$before' -gt 0 ]"
+check "good: ordering keeps every patch" "[ -n '$after' ] && [ '$after' = '$before' ]"
+
 # A PIN THAT THE WIRE DOES NOT REACH
 bad far_pin
 order far_pin "$test_dir/far_pin.odb"
