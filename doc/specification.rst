@@ -580,9 +580,9 @@ script counts violations on each routed database. Every count must be zero.
   routing across the pipe.
 
 The detailed router joins a pin to its net with short M2 to M4 jogs wherever it
-likes, and no setting limits one net's layers at its pins. So the partition's flow
-routes the trunks itself between the global and the detailed route, and hands them
-to the router as fixed wiring:
+likes, and no setting limits one net's layers at its pins. So the flow of each
+level routes the trunks itself between the global and the detailed route, and hands
+them to the router as fixed wiring:
 
 - The legalisation after the repair on the global routes moves each tree cell whose
   trunk pins lie under an M5 strap by whole sites until some part of each pin is
@@ -591,15 +591,20 @@ to the router as fixed wiring:
   with VIA12 on an M1 access point, and on each layer it runs only to the nearest
   free track of the layer above, so that all of it stays within 0.192 um of the pin
   and every wire is on its track. Port and block pins start on their own layer.
+  Stacks keep 0.048 um from other shapes on M4 to M7, the kit's end-of-line
+  keep-out extension there.
 - The trunks alone are then routed on the trunk layers, with each stack top as a
-  pin, and copied into the design as fixed wiring. The signal nets are routed
-  globally again with those wires as obstructions.
+  pin, and copied into the design as fixed wiring, the router's patches included.
+  The signal nets are routed globally again with those wires as obstructions.
 - After the detailed route the trunk wires are ordered from their pins for
-  extraction.
+  extraction, and the patches, which ordering drops, are written back.
 
-The same steps were tried on the top, where the landings run along M6 to a free M7
-track beside the reserve. There the trunks alone still leave two router violations
-at crowded landings, so the top's route stage keeps the router's own trunks for now.
+At the top the landings run along M6 to a free M7 track beside the reserve. There
+the trunks alone left two router violations at crowded landings on clean run 2's
+database. The top's step therefore leaves to the detailed router each net that
+its trunk route alone leaves in violation, and each net with a pin that gets no
+legal stack, as signal nets; the step prints them, and the rule counts their
+segments.
 
 Verification
 ------------

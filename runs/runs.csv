@@ -40,3 +40,5 @@ brc_way_eco_6,brc_way,293618e,views,10.0,0.0,10.1,0,0,3440.3,26655,"trial 2: rou
 brc_way_signoff_11,brc_way,293618e,signoff,10.0,0.0,10.1,0,0,3440.3,26655,"SIGNOFF FAIL on routing alone: 4 corner-spacing markers on trunk nets (M5 1, M6 3); DRC, LVS, timing, IR 0.48%, skew 58.0 ps, port skew 38.4 ps, clock slew 34.2 ps, bench, mutants and coverage pass; not recorded in signoff.csv"
 brc_way_eco_7,brc_way,49e8d34,views,11.6,0.0,10.0,0,0,3440.3,26655,"trial 3: main's partition flow at 49e8d34 from clean run 2's clock-tree database in a scratch clone; detailed route 0 violations in 1,743 s; clock trunk rule 0, padding 0, M7 0; scan shift and targets pass"
 brc_way_signoff_12,brc_way,49e8d34,signoff,11.6,0.0,10.0,0,0,3440.3,26655,"SIGNOFF FAIL on routing alone: 3 corner-spacing markers on M6 and 3 end-of-line keep-out markers on M4, all on trunk nets, now in signoff/pending; 28 groups pass; IR 0.48%, skew 58.1 ps, port skew 38.3 ps, clock slew 34.2 ps; not recorded in signoff.csv"
+brc_way_eco_8,brc_way,211c9cd,views,10.3,0.0,10.0,0,0,3440.3,26655,"trial 4: main's partition flow at 211c9cd (route stage and after) from clean run 2's clock-tree database in a scratch clone; 552 stacks, 94 router patches written and kept through ordering; detailed route 8,067 to 0 violations in 5 passes; clock trunk rule 0, padding 0, M7 0"
+brc_way_signoff_13,brc_way,211c9cd,signoff,10.3,0.0,10.0,0,0,3440.3,26655,"signoff run --only routing,drc on trial 4's database: no routing marker and DRC pass; routing failed only on trial 3's two pending rows, which nothing fails under and which 211c9cd removed; the other groups were not run; not recorded in signoff.csv"
