@@ -391,22 +391,34 @@ VIA12_M1 = [box for box in VIA["M1"].getBoxes() if box.getTechLayer().getName() 
 
 def cell_points(iterm):
     """The router's access point, then points on the pin's M1 shapes where
-    VIA12's M1 enclosure lies inside the shape, nearest first."""
+    VIA12's M1 enclosure lies inside the shape, nearest first. An access
+    point counts only where the enclosure lies inside the pin too: a stored
+    access point can be stale, from before a cell was resized or moved (at
+    the top, BUFx16f tree buffers kept their BUFx12f access point, off the
+    new pin, and their stacks missed the pin)."""
     inst = iterm.getInst()
-    points = [place_point(inst, *access.getPoint()) for access in iterm.getPrefAccessPoints()
-              if access.getLayer().getName() == "M1"]
     half_x, half_y = VIA12_M1.xMax(), VIA12_M1.yMax()
-    extra = []
+    pin_shapes = []
     for mpin in iterm.getMTerm().getMPins():
         for shape in mpin.getGeometry():
-            if shape.getTechLayer() is None or shape.getTechLayer().getName() != "M1":
-                continue
-            x0, y0, x1, y1 = placed(inst, shape)
-            if x1 - x0 < 2 * half_x or y1 - y0 < 2 * half_y:
-                continue
-            for y in nearest_tracks("M2", (y0 + y1) // 2, 12):
-                if y0 + half_y <= y <= y1 - half_y:
-                    extra.append(((x0 + x1) // 2, y))
+            if shape.getTechLayer() is not None and shape.getTechLayer().getName() == "M1":
+                pin_shapes.append(placed(inst, shape))
+
+    def on_pin(point):
+        return any(x0 <= point[0] + VIA12_M1.xMin() and point[0] + VIA12_M1.xMax() <= x1 and
+                   y0 <= point[1] + VIA12_M1.yMin() and point[1] + VIA12_M1.yMax() <= y1
+                   for x0, y0, x1, y1 in pin_shapes)
+
+    points = [place_point(inst, *access.getPoint()) for access in iterm.getPrefAccessPoints()
+              if access.getLayer().getName() == "M1"]
+    points = [point for point in points if on_pin(point)]
+    extra = []
+    for x0, y0, x1, y1 in pin_shapes:
+        if x1 - x0 < 2 * half_x or y1 - y0 < 2 * half_y:
+            continue
+        for y in nearest_tracks("M2", (y0 + y1) // 2, 12):
+            if y0 + half_y <= y <= y1 - half_y:
+                extra.append(((x0 + x1) // 2, y))
     if points:
         extra.sort(key=lambda point: abs(point[0] - points[0][0]) + abs(point[1] - points[0][1]))
     return points + [point for point in extra if point not in points]
