@@ -359,8 +359,9 @@ Faults found in the first full pass
        main's flow, has no overflow (brc_top_route_6). The partition's new
        trunk stage (293618e) keeps the trunks on the partition's own layers,
        and in trial 2 it moved only the north edge of the abstract's
-       obstruction (127.994 to 127.667 um). The top has not been built on
-       those views (runs/brc_way_clock_rule_4.rst).
+       obstruction (127.994 to 127.667 um). Clean run 3 (211c9cd) built the
+       top from synthesis on those views: its first global route has no
+       overflow (1,054,398 um, runs/brc_clean_run_3.rst).
 
 Collisions at the ports
 -----------------------

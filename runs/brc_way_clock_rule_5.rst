@@ -117,10 +117,36 @@ The top's count with this stage comes from clean run 3
 (runs/brc_clean_run_3.rst). The three left-out nets keep the router's own
 pin access, so their segments still count.
 
+The cause of the two violations
+-------------------------------
+
+All three left-out nets carry a non-default rule from the tree builder
+(CTS_NDR_12 and CTS_NDR_1), with 0.064 um spacing on M6 and M7 against the
+layers' 0.032 um; 63 of the top's 1,145 clock nets have one. The stack
+planner kept its own margin (0.048 um) around their stacks, and let their
+landings reach up next to a reserved M7 track, where the router cannot keep
+the rule's spacing from the obstruction. Two trials outside the flow on the
+same database, with the planner's script copied and changed in a scratch
+folder, tested this:
+
+- Landings of every net allowed to reach up only 0.080 um or more from a
+  reserved track's obstruction (the middle one of each three free tracks):
+  54 pins got no stack. The trial was stopped after planning.
+- Only for nets with a non-default rule, on the trunk layers: the rule's
+  spacing around their stacks, and 0.080 um from a reserved track for their
+  landings' vias. 1,488 stacks were planned and 9 pins got none (among them
+  the clk and pclk ports and four tree buffers beside straps), and the trunks
+  alone were routed with 0 violations in 578 s. The 9 nets would go to the
+  detailed router.
+
+So the violations come from the rule's spacing, which the planner did not
+know. The change was not put into the flow, since on this database it
+leaves more nets to the router (9) than the flow's step does (3).
+
 Next steps at the top
 ---------------------
 
-- Keep a landing's via to M7 clear of a reserved track's obstruction by the
-  layer's wide-metal spacing, not only off the track itself.
-- Spread clusters of balance buffers in the legalisation hook, so that no M6
-  track between two reserved M7 tracks takes three landings.
+- Plan stacks of nets with a non-default rule with that rule's spacing on
+  the trunk layers, as in the second trial, and find room for the pins that
+  then get no stack: move those tree cells in the legalisation hook, or let
+  their landings run further along M6 to a track clear of the reserve.

@@ -42,3 +42,6 @@ brc_way_eco_7,brc_way,49e8d34,views,11.6,0.0,10.0,0,0,3440.3,26655,"trial 3: mai
 brc_way_signoff_12,brc_way,49e8d34,signoff,11.6,0.0,10.0,0,0,3440.3,26655,"SIGNOFF FAIL on routing alone: 3 corner-spacing markers on M6 and 3 end-of-line keep-out markers on M4, all on trunk nets, now in signoff/pending; 28 groups pass; IR 0.48%, skew 58.1 ps, port skew 38.3 ps, clock slew 34.2 ps; not recorded in signoff.csv"
 brc_way_eco_8,brc_way,211c9cd,views,10.3,0.0,10.0,0,0,3440.3,26655,"trial 4: main's partition flow at 211c9cd (route stage and after) from clean run 2's clock-tree database in a scratch clone; 552 stacks, 94 router patches written and kept through ordering; detailed route 8,067 to 0 violations in 5 passes; clock trunk rule 0, padding 0, M7 0"
 brc_way_signoff_13,brc_way,211c9cd,signoff,10.3,0.0,10.0,0,0,3440.3,26655,"signoff run --only routing,drc on trial 4's database: no routing marker and DRC pass; routing failed only on trial 3's two pending rows, which nothing fails under and which 211c9cd removed; the other groups were not run; not recorded in signoff.csv"
+brc_way_eco_9,brc_way,211c9cd,views,10.3,0.0,9.8,0,0,3440.3,26655,"clean run 3 from an empty build folder at 8 threads; route stage with the trunk steps: 552 stacks, 94 patches kept, detailed route 8,067 to 0 violations; clock trunk rule 0, padding 0, M7 0; figures as trial 4 (brc_way_eco_8)"
+brc_way_signoff_14,brc_way,211c9cd,signoff,10.3,0.0,9.8,0,0,3440.3,26655,"SIGNOFF PASS recorded; clean run 3; routing 0 violations, 0 shorts, 0 opens; IR 0.45% VDD, 0.49% VSS; register skew 56.8 ps, port skew 37.2 ps, clock slew 35.4 ps at TT; mutants 29/30 and 19/20; scan shift, targets and scan exceptions pass"
+brc_top_route_7,brc_top,211c9cd,route,,,,0,0,,,"clean run 3 at 12 threads: top from synthesis on the new partition views; first global route 0 overflow, 1,054,398 um; 263 tree cells moved clear of straps; trunk step 1,461 stacks, 305 trunks routed alone with 0 violations, 307 patches; detailed route 11,183 to 0 violations in 5 passes; build stopped in the trunk ordering step: 3 BUFx16f outputs unreached (stale access points), fixed in de08a66"

@@ -21,10 +21,10 @@ brc_way,core_area_um2,21275.5
 brc_way,die_area_um2,21916.8
 brc_way,excepted_endpoints,0
 brc_way,exceptions,4
-brc_way,hold_slack_ns,0.009936
+brc_way,hold_slack_ns,0.009771
 brc_way,period_ns,0.952
-brc_way,power_mw,42.1838
-brc_way,setup_slack_ns,0.011283
+brc_way,power_mw,42.1558
+brc_way,setup_slack_ns,0.010316
 brc_way,synth_cells,22468
 brc_way,timed_endpoints,14004
-brc_way,wire_length_um,210844
+brc_way,wire_length_um,209868

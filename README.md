@@ -10,35 +10,28 @@ eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
 ![Routed top with the eight way partitions (run brc_top_route_4 of release 1.0, which clean run 2 rebuilt byte for byte as brc_top_route_6)](runs/brc_top_route.png)
 
-**The design is not signed off.** `make signoff` of main at 67bb8db from an
-empty build folder (clean run 2, runs/brc_clean_run_2.rst) builds both levels
-to GDS on the planned floorplan (eight ways, 48 SRAMs, die 720 x 360 um) and
-gives SIGNOFF PASS at both levels (brc_way_signoff_10 and brc_top_signoff_9).
-Scan shift, the four-state run, the targets and flat timing pass. The
-specification's clock trunk layer rule is not met (421 segments in the
-partition and 1,366 at the top, against 0), so the project's rule check fails
-and one target stays open. The run's final databases are those of release 1.0
-(tag `v1.0`, b9ce6d7, runs/brc_release_2.rst) byte for byte, so the release
-is now also reproduced from an empty folder by main's flow.
-
-Since clean run 2 the partition's route stage routes its clock trunks itself
-and hands them to the detailed router as fixed wiring (a66e4d9 to
-49e8d34). In trial 2, run from clean run 2's placed partition, the
-partition's trunk rule count fell from 421 to 0, and in trial 3 at 49e8d34
-it stayed 0 (runs/brc_way_clock_rule_4.rst). The partition's sign-off of
-trial 3 fails on routing alone, with 6 spacing markers on trunk wires that
-signoff/pending lists, so a clean run of main's flow would now give the
-partition SIGNOFF OPEN rather than PASS. The top keeps the router's own
-trunks, because its trunks alone still leave two router violations. Main's
-flow has not had a clean run since this change, and the figures below are
-clean run 2's.
+**The design is not signed off.** Clean run 3 (`make signoff` of main at
+211c9cd from an empty build folder, runs/brc_clean_run_3.rst) built the
+partition with its new route stage, which routes the clock trunks itself and
+hands them to the detailed router as fixed wiring. The partition gives
+SIGNOFF PASS (brc_way_signoff_14) with the clock trunk, padding and M7 rule
+counts all at 0, and its scan shift, targets and scan exception checks pass.
+The top, built from synthesis on the new partition views with the same
+trunk steps, planned every stack and routed its trunks and signal nets
+without a violation, but its trunk ordering step then found three tree
+buffers' outputs unreached, so the top has no result from that run. The
+cause was a stale access point on buffers that the clock slew repair had
+resized (fixed in de08a66). The top's last complete figures are clean run
+2's (67bb8db, runs/brc_clean_run_2.rst): SIGNOFF PASS with 1,366 clock trunk
+segments against 0.
 
 ## Targets and results
 
-Figures are those of clean run 2 at 67bb8db, whose databases equal release
-1.0's. Slack is at SS for setup and FF for hold unless stated, in the
-sign-off SDCs, on extracted parasitics. The databases are brc_way_eco_5 and
-brc_top_route_6.
+The partition's figures are clean run 3's at 211c9cd (brc_way_eco_9 and
+brc_way_signoff_14). The top's and the whole design's are clean run 2's at
+67bb8db (brc_top_route_6 and brc_top_signoff_9, whose databases equal
+release 1.0's), the top's last complete build. Slack is at SS for setup and
+FF for hold unless stated, in the sign-off SDCs, on extracted parasitics.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -46,27 +39,27 @@ brc_top_route_6.
 | latency | at most 12 cycles | 10 | bench `test=workload`, brc_top_signoff_9, 67bb8db |
 | way setup, placed (ideal clocks) | within 5% of 952 ps | +43.5 ps | brc_way_place_1, c9092f1 |
 | top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 |
-| way setup / hold, routed | 0 / 0 | +11.3 ps / +9.9 ps, func and shift | brc_way_signoff_10, 67bb8db |
+| way setup / hold, routed | 0 / 0 | +10.3 ps / +9.8 ps, func and shift | brc_way_signoff_14, 211c9cd |
 | top setup / hold, routed | 0 / 0 | +15.4 ps / +5.0 ps, func and shift | brc_top_signoff_9, 67bb8db |
 | top port-register skew | 47.6 ps | 22.5 ps | brc_top_signoff_9 |
 | top clock slew | 60 ps at TT | 55.3 ps | brc_top_signoff_9 |
 | placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 |
 | routed cells, all levels | | 8 x 26,655 + 44,759 = 257,999 | brc_way_eco_5, brc_top_route_6 |
-| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_10, brc_top_signoff_9 (goals) |
-| SLVT share | at most 35% | 0.44% way, 0.48% top | `make check-targets-way` and `-top`, clean run 2 |
+| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_14, brc_top_signoff_9 (goals) |
+| SLVT share | at most 35% | 0.36% way (clean run 3), 0.48% top (clean run 2) | `make check-targets-way` and `-top` |
 | partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, clean run 2 |
-| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_5, brc_top_route_6 |
-| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_10, brc_top_signoff_9 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 421, 0, 0 (way); 1,366, 0, 0 (top); trunk missed. Way 0, 0, 0 in trials 2 and 3 of the new route stage (293618e, 49e8d34) | `make rules-count`, clean run 2; runs/brc_way_clock_rule_4.rst |
-| static IR drop, way | 1% | 0.45% VDD, 0.50% VSS | brc_way_signoff_10 |
+| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_9, brc_top_route_6 |
+| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_14, brc_top_signoff_9 |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 0, 0, 0 (way, clean run 3); 1,366, 0, 0 (top, clean run 2); trunk missed at the top | `make rules-count`; runs/brc_clean_run_3.rst |
+| static IR drop, way | 1% | 0.45% VDD, 0.49% VSS | brc_way_signoff_14 |
 | static IR drop, top | 2% | 1.30% VDD, 1.32% VSS | brc_top_signoff_9 |
 | static IR drop, both levels | 3% | VDD 1.75%, VSS 1.82% | `make check-targets-top`, clean run 2 |
-| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_10 |
+| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_14 |
 | mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_9 |
-| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 99.1 / 96.9% | brc_way_signoff_10, brc_top_signoff_9 |
-| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top`, clean run 2 |
-| four-state run after reset | no unknown control output | pass | `make fourstate`, clean run 2 |
-| whole sign-off, both levels | SIGNOFF PASS | PASS, PASS | brc_way_signoff_10, brc_top_signoff_9 |
+| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 99.1 / 96.9% | brc_way_signoff_14, brc_top_signoff_9 |
+| scan shift, every chain | pass | way 8 of 8 (3,029 stages, clean run 3), top 9 of 9 (30,979 stages, clean run 2), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top` |
+| four-state run after reset | no unknown control output | pass | `make fourstate`, clean run 3 |
+| whole sign-off, both levels | SIGNOFF PASS | PASS (way, clean run 3), PASS (top, clean run 2) | brc_way_signoff_14, brc_top_signoff_9 |
 | flat timing | 0 | pass: setup +11.3 ps at SS, hold +3.1 ps at FF (func and shift) | `make flat-timing`, clean run 2 |
 | CI time, clean clone, empty HOME | 20 min | 484 s at v1.0, 498 s at 2d8ff35 (idle machine); 888 s (26e6510) and 819 s (6fdad01) on 7 cores beside a flow or sign-off run | runs/ci_clean_clone_1.rst |
 
@@ -85,11 +78,10 @@ release's hand-off read-back is in runs/handoff_readback_2.rst. Read back at
 the top with the partition's views, the timing matches the top's sign-off
 within 0.0014 ps at every endpoint.
 
-The flow on main differs from the release's in two steps: the top's clock
-slew step estimates the parasitics again before it adds repeaters (c72bef6),
-and the flow's own shift reports read the clock gates' Liberty without their
-arc condition (15b6125). Clean run 2 built main's flow from an empty folder,
-and its final databases at both levels are the release's byte for byte.
+Clean run 2 (67bb8db) built main's flow of then from an empty folder, and
+its final databases at both levels are the release's byte for byte. Since
+then the route stage of both levels routes the clock trunks itself
+(a66e4d9 to de08a66), so main's databases differ from the release's.
 
 ## Layout of the repository
 
@@ -144,31 +136,28 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
-- The clock trunk layer rule: 1,366 segments at the top in clean run 2
+- The clock trunk layer rule at the top: 1,366 segments in clean run 2
   (89 pin links, 1,178 pin access jogs, 99 runs), against 0. The partition's
-  421 are gone in trial 2 of the new route stage, which builds straight via
+  count is 0 in clean run 3, from the route stage that builds straight via
   stacks at the trunk pins, routes the trunks alone from the stack tops and
-  fixes them before the detailed route (runs/brc_way_clock_rule_4.rst). On
-  the top's database the same step planned all 1,497 stacks, but the trunks
-  alone kept 2 router violations where three landings share an M6 track
-  between reserved M7 tracks, so the top's route stage is unchanged. Five
-  earlier attempts at the partition are in runs/brc_way_clock_rule_1.rst to
-  _3.rst. Trials 2 and 3 are not clean runs: they started from clean run
-  2's placed and clock-tree partition. Trial 3 ran main's partition flow at
-  49e8d34. The partition's new views also change the top's inputs, so the
-  top rebuilds from synthesis in the next clean run.
-- The partition's sign-off with the new route stage (trial 3) fails on
-  routing alone: 3 corner-spacing markers with 2 nm corner gaps on trunk
-  wires of neighbouring M6 tracks, whose cause is not found, and 3
-  end-of-line keep-out markers on M4 between two stacks of one net. Both are
-  in signoff/pending. Every other check passes, with setup +11.6 ps at SS
-  and hold +10.0 ps at FF in sign-off.
+  fixes them before the detailed route (runs/brc_way_clock_rule_4.rst and
+  _5.rst; five earlier attempts in _1 to _3). The top's route stage runs the
+  same steps since 211c9cd. In clean run 3 they planned all 1,461 stacks and
+  routed all 305 trunks, and the top's detailed route ended with 0
+  violations, but the ordering step stopped the build on three stacks that
+  missed their pins (fixed in de08a66), so the top's count on the new stage
+  is not measured yet. On clean run 2's top database the trunks alone kept 2
+  violations on 3 nets with a non-default rule, which the step then leaves
+  to the router (runs/brc_way_clock_rule_5.rst).
+- The top's route stage rewrites 5_1_grt.odb in place, so repeating its
+  trunk step needs the global route stage again (about 80 minutes at the
+  top) or a copy of its database with the trunk wires taken out.
 - The top's global route on the views of a partition with trunk routing
-  overflowed (brc_top_route_5). Its one leftover routing cell lies inside a
-  south partition's obstruction next to a corner pin, and we did not find why
-  it arose in that run only. On the views of main's flow the same global
-  route has no overflow (clean run 2). Moving the corner pins needs a new
-  floorplan of both levels.
+  overflowed once (brc_top_route_5): its one leftover routing cell lay inside
+  a south partition's obstruction next to a corner pin. On the views of
+  clean run 3's partition, whose trunks the partition routes on its own
+  layers, the top's first global route has no overflow (1,054,398 um), as on
+  clean run 2's.
 - The top's register arrivals spread over 219 ps at SS (601 to 820 ps), from
   the gated collect branches that the balance step leaves late. It costs
   hold buffers at the top (7,390 HB cells) and is recorded in
