@@ -107,3 +107,124 @@ reached every pin.
 The fix (de08a66): an access point counts only where VIA12's M1 enclosure
 lies inside one of the pin's M1 shapes. With it, a stack that misses its
 pin cannot be planned.
+
+Top: the route stage again at de08a66
+-------------------------------------
+
+The top's route stage was then run again at de08a66 in the same clone, not
+from an empty folder: from the top's global route database of this run,
+with the 305 fixed trunk wires of 211c9cd taken out, through the trunk step,
+the global route around the trunks, the detailed route and the ordering,
+and then the top's final, eco and views stages and the top's checks as
+`make signoff` runs them (the partition and its views were kept; the fix
+cannot change the partition's stacks, since there every stored access point
+was on its pin, or the partition's ordering would have failed). The stage's
+lines::
+
+  clock_trunks: 1125 clock nets, 305 trunks on M6-M7
+  clock_trunks: 1461 pin stacks, 0 pins without a stack
+  clock_trunks: trunks routed alone in 400 s
+  clock_trunks: 315 router patches in the trunk route
+  clock_trunks: 305 trunk nets written as fixed wiring to .../5_1_grt.odb, 14527 wires marked for the global route
+  clock_trunk_order: 315 router patches on the trunk nets
+  clock_trunk_order: 305 trunk wires ordered from their pins
+
+The detailed route went from 11,432 violations to 0 in five passes (1,040,
+516, 4, 0). The steps from the trunk step to the end of the route stage took
+2,485 s, and the final, eco and views stages 1,260 s. ``make rules-count``
+on the top's final database::
+
+  clock_trunk_layers 0
+  cell_padding 0
+  m7_track_reserve 0
+
+So both levels now meet all three manufacturability rules, on databases of
+main's flow, though the top's is not from an empty folder.
+
+Hold at the top
+---------------
+
+The routed clock is faster than the global route's estimate: the register
+mean at SS is 682.2 ps routed against 718.6 ps at global route, and the
+partitions' clock pins 325.0 to 363.6 ps against 375.7 to 410.9 ps. Hold at
+FF was +6.8 ps on the global routes and -28.3 ps on 14 endpoints after
+extraction. The eco's Vt swaps (96 cells) brought it to -12.6 ps on one
+endpoint, in func and shift, where the path's cells are already at the
+slowest Vt::
+
+  u_delay/c9_key[153]$_DFF_P_/CLK   clock network delay 378.66 ps
+  u_delay/_3331_ (INVx2_ASAP7_75t_R), u_miss/place15753 (BUFx2_ASAP7_75t_R)
+  u_miss/return_key[153]$_DFF_P_/D  clock network delay 479.36 ps, slack -12.59 ps
+
+The routed tree was faster than the estimate in clean run 2 as well, by a
+little less: register mean 718.3 ps at global route against 686.7 ps
+routed, partition clock pins 353.5 to 394.9 against 315.1 to 352.9 ps. There
+hold at FF went from +12.0 ps on the global routes to -7.8 ps on 8 endpoints
+after extraction (20 ps), here from +6.8 to -28.3 ps on 14 (35 ps). The
+hold margin on the global routes was set from clean runs 1 and 2, with the
+router's own trunks; the straight stacks, the fixed M6 and M7 trunks and
+the 263 tree cells that the legalisation hook moved make the difference
+larger. The margin has not been measured again for the new route stage.
+
+Top sign-off and checks after the rerun
+---------------------------------------
+
+::
+
+  SIGNOFF FAIL brc_top (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail hold/func/FF: -0.012585 ns (at least 0), u_delay/c9_key[153]$_DFF_P_/QN to u_miss/return_key[153]$_DFF_P_/D; 1 of 9596 endpoints miss
+    fail hold/shift/FF: -0.012585 ns, the same endpoint; 1 of 16458 endpoints miss
+    fail slew/func/TT: 71.668 ps (at most 60), u_issue/req_target[5]$_DFF_P_/CLK; 7 of 6823 pins over
+    fail slew/shift/TT: the same
+
+The clock slew miss is on the u_issue write gate's leaf, which clean run 2
+had brought to 55.3 ps. Here the clock slew step on the global routes
+already left it over its 75 ps at SS (``clknet_3_1__leaf_u_issue/write_clk
+(BUFx16f_ASAP7_75t_L) 93.8 ps``, one of 4 nets left over), before the
+legalisation hook moved the tree cells; why that leaf is slower than in
+clean run 2 was not found.
+
+==================================  ==================  ==================
+figure                              clean run 2         rerun at de08a66
+==================================  ==================  ==================
+setup func / shift, SS              +15.4 / +4,131 ps   +16.7 / +4,195.8 ps
+setup func / shift, FF              +226.7 / +4,457 ps  +222.8 / +4,508.4 ps
+hold func / shift, SS               +28.1 / +28.1 ps    +31.7 / +31.7 ps
+hold func / shift, FF               +5.0 / +5.0 ps      -12.6 / -12.6 ps
+port-register skew (largest)        22.5 ps             24.3 ps (47.6)
+register skew, SS                   219.2 ps            172.3 ps
+insertion delay, SS (mean)          686.7 ps            682.2 ps
+clock slew, TT                      55.3 ps             71.7 ps (60)
+IR drop VDD / VSS                   1.30 / 1.32%        1.32 / 1.33%
+power, TT                           359.7 mW            359.4 mW
+wire length                         992,132 um          987,593 um
+DRC, LVS, routing                   pass                pass
+router violations                   0                   0
+cells / utilisation                 45,016 / 71.0%      44,615 / 70.9%
+mutants, control mutants            30/30, 20/20        30/30, 20/20
+coverage lines / branches           99.1 / 96.9%        99.1 / 96.9%
+clock trunk, padding, M7 counts     1,366, 0, 0         0, 0, 0
+==================================  ==================  ==================
+
+The top's checks: rule counts 0, 0 and 0 (pass); scan shift of 9 chains,
+30,979 stages, with the windows held (pass); SLVT 0.50%, and IR drop sums
+1.76% on VDD and 1.82% on VSS of 3% (pass); scan exceptions (pass); the
+four-state run (pass). Flat timing fails on the same endpoint: setup
++10.3 ps at SS, hold +24.2 ps at SS and -12.6 ps at FF, in func and shift.
+
+The pictures runs/brc_way_route.png and runs/brc_top_route.png are this
+run's partition and the rerun's top, drawn by the scripts of
+``make way-route-image`` and ``make top-route-image`` on their final
+databases.
+
+What this run leaves open
+-------------------------
+
+- The design is not signed off: the top fails hold at FF by 12.6 ps on one
+  endpoint and clock slew at TT on one leaf, and neither level's result
+  here comes from one clean run of one commit.
+- Hold: measure the margin on the global routes again for the new route
+  stage, or let the eco insert a delay cell where no Vt swap is left.
+- Clock slew: split or repeat the u_issue write gate's leaf in the tree
+  build, as issue class 3 asked.
+- Then one clean `make signoff`.

@@ -8,7 +8,7 @@ downstream forwarding table and installed into an 8-way skewed-associative table
 of 4,096 entries without stopping lookups. It is built on ASAP7 at 1.05 GHz as
 eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
-![Routed top with the eight way partitions (run brc_top_route_4 of release 1.0, which clean run 2 rebuilt byte for byte as brc_top_route_6)](runs/brc_top_route.png)
+![Routed top with the eight way partitions and its clock trunks routed by the flow (brc_top_route_8: clean run 3's top with its route stage run again at de08a66)](runs/brc_top_route.png)
 
 **The design is not signed off.** Clean run 3 (`make signoff` of main at
 211c9cd from an empty build folder, runs/brc_clean_run_3.rst) built the
@@ -17,50 +17,55 @@ hands them to the detailed router as fixed wiring. The partition gives
 SIGNOFF PASS (brc_way_signoff_14) with the clock trunk, padding and M7 rule
 counts all at 0, and its scan shift, targets and scan exception checks pass.
 The top, built from synthesis on the new partition views with the same
-trunk steps, planned every stack and routed its trunks and signal nets
-without a violation, but its trunk ordering step then found three tree
-buffers' outputs unreached, so the top has no result from that run. The
-cause was a stale access point on buffers that the clock slew repair had
-resized (fixed in de08a66). The top's last complete figures are clean run
-2's (67bb8db, runs/brc_clean_run_2.rst): SIGNOFF PASS with 1,366 clock trunk
-segments against 0.
+trunk steps, stopped in its trunk ordering step on three stacks that missed
+their pins (stale access points on resized buffers, fixed in de08a66). Its
+route stage was then run again at de08a66 in the same folder, from its
+global route database, and the top's rule counts are now 0, 0 and 0 too
+(brc_top_route_8). But its sign-off fails (brc_top_signoff_10): hold at FF
+by 12.6 ps on one endpoint, because the routed clock tree is faster than the
+global route's estimate by more than the hold margin allows, and clock slew
+at TT, 71.7 ps against 60 ps on the u_issue write gate's leaf. The top's
+last SIGNOFF PASS is clean run 2's (67bb8db, runs/brc_clean_run_2.rst), with
+1,366 clock trunk segments against 0.
 
 ## Targets and results
 
 The partition's figures are clean run 3's at 211c9cd (brc_way_eco_9 and
-brc_way_signoff_14). The top's and the whole design's are clean run 2's at
-67bb8db (brc_top_route_6 and brc_top_signoff_9, whose databases equal
-release 1.0's), the top's last complete build. Slack is at SS for setup and
-FF for hold unless stated, in the sign-off SDCs, on extracted parasitics.
+brc_way_signoff_14). The top's and the whole design's are those of clean run
+3's top with its route stage run again at de08a66 (brc_top_route_8 and
+brc_top_signoff_10), which is not from an empty folder; where they fail,
+clean run 2's passing figure (67bb8db, brc_top_signoff_9) is given beside
+them. Slack is at SS for setup and FF for hold unless stated, in the
+sign-off SDCs, on extracted parasitics.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 lookup per cycle | 1.000 | bench `test=workload`, brc_top_signoff_9, 67bb8db |
-| latency | at most 12 cycles | 10 | bench `test=workload`, brc_top_signoff_9, 67bb8db |
+| throughput | 1 lookup per cycle | 1.000 | bench `test=workload`, brc_top_signoff_10, de08a66 |
+| latency | at most 12 cycles | 10 | bench `test=workload`, brc_top_signoff_10, de08a66 |
 | way setup, placed (ideal clocks) | within 5% of 952 ps | +43.5 ps | brc_way_place_1, c9092f1 |
 | top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 |
 | way setup / hold, routed | 0 / 0 | +10.3 ps / +9.8 ps, func and shift | brc_way_signoff_14, 211c9cd |
-| top setup / hold, routed | 0 / 0 | +15.4 ps / +5.0 ps, func and shift | brc_top_signoff_9, 67bb8db |
-| top port-register skew | 47.6 ps | 22.5 ps | brc_top_signoff_9 |
-| top clock slew | 60 ps at TT | 55.3 ps | brc_top_signoff_9 |
+| top setup / hold, routed | 0 / 0 | +16.7 ps / **-12.6 ps** (1 endpoint), func and shift; clean run 2 +15.4 / +5.0 ps | brc_top_signoff_10, de08a66 |
+| top port-register skew | 47.6 ps | 24.3 ps | brc_top_signoff_10 |
+| top clock slew | 60 ps at TT | **71.7 ps** (7 pins of the u_issue write leaf); clean run 2 55.3 ps | brc_top_signoff_10 |
 | placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 |
-| routed cells, all levels | | 8 x 26,655 + 44,759 = 257,999 | brc_way_eco_5, brc_top_route_6 |
-| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_14, brc_top_signoff_9 (goals) |
-| SLVT share | at most 35% | 0.36% way (clean run 3), 0.48% top (clean run 2) | `make check-targets-way` and `-top` |
-| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, clean run 2 |
-| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_9, brc_top_route_6 |
-| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_14, brc_top_signoff_9 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 0, 0, 0 (way, clean run 3); 1,366, 0, 0 (top, clean run 2); trunk missed at the top | `make rules-count`; runs/brc_clean_run_3.rst |
+| routed cells, all levels | | 8 x 26,655 + 44,615 = 257,855 | brc_way_eco_9, brc_top_route_8 |
+| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_14, brc_top_signoff_10 (goals) |
+| SLVT share | at most 35% | 0.36% way, 0.50% top | `make check-targets-way` and `-top`, brc_way_eco_9, brc_top_route_8 |
+| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, clean run 3 |
+| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_9, brc_top_route_8 |
+| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_14, brc_top_signoff_10 |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 0, 0, 0 at both levels; clean run 2's top 1,366, 0, 0 | `make rules-count`, brc_way_eco_9, brc_top_route_8; runs/brc_clean_run_3.rst |
 | static IR drop, way | 1% | 0.45% VDD, 0.49% VSS | brc_way_signoff_14 |
-| static IR drop, top | 2% | 1.30% VDD, 1.32% VSS | brc_top_signoff_9 |
-| static IR drop, both levels | 3% | VDD 1.75%, VSS 1.82% | `make check-targets-top`, clean run 2 |
+| static IR drop, top | 2% | 1.32% VDD, 1.33% VSS | brc_top_signoff_10 |
+| static IR drop, both levels | 3% | VDD 1.76%, VSS 1.82% | `make check-targets-top`, brc_top_route_8 |
 | mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_14 |
-| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_9 |
-| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 99.1 / 96.9% | brc_way_signoff_14, brc_top_signoff_9 |
-| scan shift, every chain | pass | way 8 of 8 (3,029 stages, clean run 3), top 9 of 9 (30,979 stages, clean run 2), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top` |
-| four-state run after reset | no unknown control output | pass | `make fourstate`, clean run 3 |
-| whole sign-off, both levels | SIGNOFF PASS | PASS (way, clean run 3), PASS (top, clean run 2) | brc_way_signoff_14, brc_top_signoff_9 |
-| flat timing | 0 | pass: setup +11.3 ps at SS, hold +3.1 ps at FF (func and shift) | `make flat-timing`, clean run 2 |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_10 |
+| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 99.1 / 96.9% | brc_way_signoff_14, brc_top_signoff_10 |
+| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top`, brc_way_eco_9, brc_top_route_8 |
+| four-state run after reset | no unknown control output | pass | `make fourstate`, clean run 3 and the rerun |
+| whole sign-off, both levels | SIGNOFF PASS | way PASS; top **FAIL** on hold and clock slew (clean run 2's top: PASS) | brc_way_signoff_14, brc_top_signoff_10 |
+| flat timing | 0 | **fail**: setup +10.3 ps at SS, hold -12.6 ps at FF on the top's endpoint (func and shift); clean run 2 passed | `make flat-timing`, brc_top_route_8 |
 | CI time, clean clone, empty HOME | 20 min | 484 s at v1.0, 498 s at 2d8ff35 (idle machine); 888 s (26e6510) and 819 s (6fdad01) on 7 cores beside a flow or sign-off run | runs/ci_clean_clone_1.rst |
 
 Figures that rest on the SRAM's typical-only timing view or on the
@@ -136,19 +141,29 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
-- The clock trunk layer rule at the top: 1,366 segments in clean run 2
-  (89 pin links, 1,178 pin access jogs, 99 runs), against 0. The partition's
-  count is 0 in clean run 3, from the route stage that builds straight via
+- Top hold at FF: -12.6 ps on one endpoint (u_delay/c9_key[153] to
+  u_miss/return_key[153]) in brc_top_signoff_10, func and shift, and in flat
+  timing. With the trunks routed by the flow, the routed clock tree is 36 to
+  50 ps faster than the global route's estimate, and hold at FF fell from
+  +6.8 ps on the global routes to -28.3 ps after extraction (clean run 2:
+  +12.0 to -7.8 ps). The eco's 96 Vt swaps left one endpoint whose path
+  cells are already at the slowest Vt. The hold margin on the global routes
+  has not been measured again for the new route stage
+  (runs/brc_clean_run_3.rst).
+- Top clock slew at TT: 71.7 ps against 60 ps on 7 pins of the u_issue write
+  gate's leaf (brc_top_signoff_10; clean run 2: 55.3 ps). The slew step on
+  the global routes already left that leaf at 93.8 ps at SS; why it is
+  slower than in clean run 2 was not found.
+- The clock trunk layer rule is 0 at both levels (brc_way_eco_9 from clean
+  run 3; brc_top_route_8, the top's route stage run again at de08a66 in
+  clean run 3's folder), from the route stage that builds straight via
   stacks at the trunk pins, routes the trunks alone from the stack tops and
   fixes them before the detailed route (runs/brc_way_clock_rule_4.rst and
-  _5.rst; five earlier attempts in _1 to _3). The top's route stage runs the
-  same steps since 211c9cd. In clean run 3 they planned all 1,461 stacks and
-  routed all 305 trunks, and the top's detailed route ended with 0
-  violations, but the ordering step stopped the build on three stacks that
-  missed their pins (fixed in de08a66), so the top's count on the new stage
-  is not measured yet. On clean run 2's top database the trunks alone kept 2
-  violations on 3 nets with a non-default rule, which the step then leaves
-  to the router (runs/brc_way_clock_rule_5.rst).
+  _5.rst; five earlier attempts in _1 to _3). Neither result comes from one
+  clean run of one commit, and the top's is not from an empty folder. On
+  clean run 2's top database the trunks alone left 2 violations on 3 nets
+  with a non-default rule, which the step leaves to the router; the stack
+  planner does not keep such a rule's spacing (runs/brc_way_clock_rule_5.rst).
 - The top's route stage rewrites 5_1_grt.odb in place, so repeating its
   trunk step needs the global route stage again (about 80 minutes at the
   top) or a copy of its database with the trunk wires taken out.
@@ -158,9 +173,10 @@ global route database and on two bad copies of it, outside CI).
   clean run 3's partition, whose trunks the partition routes on its own
   layers, the top's first global route has no overflow (1,054,398 um), as on
   clean run 2's.
-- The top's register arrivals spread over 219 ps at SS (601 to 820 ps), from
-  the gated collect branches that the balance step leaves late. It costs
-  hold buffers at the top (7,390 HB cells) and is recorded in
+- The top's register arrivals spread over 219 ps at SS (601 to 820 ps) in
+  clean run 2, and over 172 ps (607 to 779 ps) in brc_top_route_8, from the
+  gated collect branches that the balance step leaves late. It costs hold
+  buffers at the top (7,390 HB cells in clean run 1) and is recorded in
   runs/brc_clean_run_1.rst.
 - The bench took 47.4 s at the partition and 58.3 s at the top in clean run
   2, beside the top's build, and 43.9 and 38.8 s alone in release run 2.
