@@ -307,7 +307,9 @@ Faults found in the first full pass
        (6 in brc_top_route_4).
      - brc_top_signoff_3 (70.5 ps, 6 pins); brc_top_signoff_4 (74.8 ps, 8 pins
        on the issue write gate's leaf); brc_top_signoff_5 and
-       brc_top_signoff_8 and 9 pass (55.3 ps).
+       brc_top_signoff_8 and 9 pass (55.3 ps). With the top's trunks routed
+       by the flow (brc_top_signoff_10, de08a66) the same leaf fails again at
+       71.7 ps on 7 pins; it is in signoff/pending, cause not found.
    * - F7
      - The victim choice counted a candidate that the PROBE found
        uncorrectable as valid with its age, so a good entry was evicted and
