@@ -181,8 +181,12 @@ The clock slew miss is on the u_issue write gate's leaf, which clean run 2
 had brought to 55.3 ps. Here the clock slew step on the global routes
 already left it over its 75 ps at SS (``clknet_3_1__leaf_u_issue/write_clk
 (BUFx16f_ASAP7_75t_L) 93.8 ps``, one of 4 nets left over), before the
-legalisation hook moved the tree cells; why that leaf is slower than in
-clean run 2 was not found.
+legalisation hook moved the tree cells. The top was rebuilt from synthesis
+on the new partition views, so its placement and tree differ from clean run
+2's, where the same step left that gate's other leaf at 81.5 ps at SS
+(clknet_3_0__leaf_u_issue/write_clk) and the step after the tree added 6
+repeaters; here the step after the tree added 5 and left no net over 75 ps
+at SS then. Why the leaf ends at 71.7 ps at TT was not found.
 
 ==================================  ==================  ==================
 figure                              clean run 2         rerun at de08a66
