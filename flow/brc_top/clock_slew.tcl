@@ -6,8 +6,32 @@
 # of u_issue/req_inj_word, which the balance step had loaded with moved
 # registers, read 70.5 ps at TT in brc_top_signoff_3.
 
+#
+# A register leaf's slew is mostly its wire's, which the corner barely
+# changes: in brc_top_signoff_10 the u_issue write gate's leaf
+# (clknet_3_1__leaf_u_issue/write_clk, BUFx16f, 8 registers over 100 um)
+# read 75.2 ps at SS on the extracted wires and 71.7 ps at TT in sign-off.
+# So a net that drives registers is held to TOP_CLOCK_LEAF_SLEW_PS at SS,
+# the TT limit itself, and the larger limit serves the nets between tree
+# cells, whose slew follows the drivers' tables.
+
 namespace eval ::clock_slew {
   variable allowed {BUFx4 BUFx8 BUFx12 BUFx16f}
+
+  # The limit at SS for one net: the leaf limit where a load is a register.
+  proc net_limit {net limit_ps} {
+    if {![info exists ::env(TOP_CLOCK_LEAF_SLEW_PS)]} {
+      return $limit_ps
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -quiet -of_objects $load]
+      if {$cell in {"" NULL}} continue
+      if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+        return [expr {min($limit_ps, $::env(TOP_CLOCK_LEAF_SLEW_PS))}]
+      }
+    }
+    return $limit_ps
+  }
 
   proc clock_nets {} {
     set nets {}
@@ -56,6 +80,13 @@ namespace eval ::clock_slew {
       }
     }
     return ""
+  }
+
+  proc net_limit_text {limit_ps} {
+    if {[info exists ::env(TOP_CLOCK_LEAF_SLEW_PS)]} {
+      return [format "%.0f ps" [expr {min($limit_ps, $::env(TOP_CLOCK_LEAF_SLEW_PS))}]]
+    }
+    return [format "%.0f ps" $limit_ps]
   }
 
   proc location {pin} {
@@ -139,16 +170,17 @@ namespace eval ::clock_slew {
         set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $driver] != 1} continue
         set cell [get_cells -of_objects $driver]
-        if {[worst_load_slew $net] <= $limit_ps} continue
+        set net_limit [net_limit $net $limit_ps]
+        if {[worst_load_slew $net] <= $net_limit} continue
         set original [get_property $cell ref_name]
         while {[set bigger [larger [get_property $cell ref_name]]] ne ""} {
           replace_cell $cell $bigger
         }
-        if {[worst_load_slew $net] > $limit_ps} {
+        if {[worst_load_slew $net] > $net_limit} {
           # insert_buffer stops with EST-0104 on an estimate that predates a
           # replace_cell, so the estimate is made again first.
           estimate_parasitics -$parasitics
-          incr repeaters [add_repeaters $net $limit_ps $stage]
+          incr repeaters [add_repeaters $net $net_limit $stage]
           if {[get_property $cell ref_name] ne $original} {
             incr resized
           }
@@ -163,11 +195,12 @@ namespace eval ::clock_slew {
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} continue
       set cell [get_cells -of_objects $driver]
-      while {[worst_load_slew $net] > $limit_ps} {
+      set net_limit [net_limit $net $limit_ps]
+      while {[worst_load_slew $net] > $net_limit} {
         set master [get_property $cell ref_name]
         set bigger [larger $master]
         if {$bigger eq ""} {
-          lappend left [format "%s (%s) %.1f ps" [get_full_name $net] $master [worst_load_slew $net]]
+          lappend left [format "%s (%s) %.1f ps against %.0f" [get_full_name $net] $master [worst_load_slew $net] $net_limit]
           break
         }
         replace_cell $cell $bigger
@@ -179,10 +212,10 @@ namespace eval ::clock_slew {
     if {$parasitics eq "placement"} {
       estimate_parasitics -placement
     }
-    utl::info FLW 987 [format "%s: %d clock drivers sized up and %d repeaters added for %.0f ps of slew at SS, %d nets left over" \
-      $label $resized $repeaters $limit_ps [llength $left]]
+    utl::info FLW 987 [format "%s: %d clock drivers sized up and %d repeaters added for %.0f ps of slew at SS (register leaves %s), %d nets left over" \
+      $label $resized $repeaters $limit_ps [net_limit_text $limit_ps] [llength $left]]
     foreach line $left {
-      utl::warn FLW 988 "clock slew over $limit_ps ps at SS: $line"
+      utl::warn FLW 988 "clock slew over its limit at SS: $line"
     }
     return [list "$label: $resized clock drivers sized up, $repeaters repeaters added, [llength $left] clock nets over $limit_ps ps at SS"]
   }

@@ -21,3 +21,9 @@ export TOP_SETUP_SLACK_MARGIN = 20
 # Clock pins may see 60 ps at TT, about 90 ps at SS. The estimate read about
 # 10% under extraction in the partition, so the flow repairs to 75 ps at SS.
 export TOP_CLOCK_SLEW_PS = 75
+# A net that drives registers keeps the TT limit itself at SS, since its
+# slew is mostly its wire's (flow/brc_top/clock_slew.tcl): the u_issue write
+# gate's leaf read 75.2 ps at SS routed and 71.7 ps at TT in
+# brc_top_signoff_10. At the tree, such a net that the largest driver cannot
+# bring under it gets repeaters.
+export TOP_CLOCK_LEAF_SLEW_PS = 60

@@ -7,10 +7,14 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_post.tcl
 # instead, with scan_en held for setup as in the func mode.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Hold is repaired to 20 ps on the global routes. brc_top_route_1 lost 27 ps
+# Hold is repaired to 35 ps on the global routes. brc_top_route_1 lost 27 ps
 # of hold at SS from the global routes (+16.7 ps) to extraction (-11.2 ps),
 # most of it on paths between the gated branches, which are balanced now.
-export TOP_GRT_HOLD_MARGIN = 20
+# With the trunk route stage the routed tree is faster than the global
+# routes' estimate: hold at FF went from +12.0 to -7.8 ps in clean run 2
+# (20 ps) and from +6.8 to -28.3 ps in brc_top_route_8 (35 ps), so the
+# margin is the larger of the two measured losses.
+export TOP_GRT_HOLD_MARGIN = 35
 
 # The clock pins of the leaves that the balance step changed keep 20 ps more
 # hold uncertainty during that repair, the flow SDC's 8 ps being replaced.

@@ -9,6 +9,26 @@ set ::balance::parasitics global_routing
 set ::balance::moves 0
 ::balance::run grt
 
+# CLOCK SLEW
+# Drivers only, with the global routes' parasitics. The repeaters went in
+# after the tree. The step comes ahead of timing repair, as after the tree,
+# since larger drivers move the clock arrivals that hold repair reads: in
+# brc_top_route_8, where it came after, hold at FF fell from 20.0 ps at the
+# end of hold repair to 6.8 ps at the end of the stage (6 drivers sized up).
+# The sizing runs inside an incremental global route, so that the resized
+# drivers' nets are routed again before the repair estimates them. A
+# replace_cell leaves those nets' parasitics marked invalid, which the
+# estimate from the global routes does not clear, and the next repair then
+# stops with EST-0104 (seen on brc_top's clock tree database). The estimate
+# from placement clears the mark, and the one from the global routes follows.
+source [file join [file dirname [info script]] clock_slew.tcl]
+global_route -start_incremental
+estimate_parasitics -global_routing
+::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route" "" global_routing
+global_route -end_incremental
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # TIMING REPAIR ON GLOBAL ROUTES
 # Long data wires are buffered at TOP_MAX_WIRE_UM. In brc_top_signoff_4 a
 # BUFx3 from placement drove 192 um to one AO21 pin in u_issue and read
@@ -52,14 +72,6 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
 if {[llength $balance_pins]} {
   unset_clock_uncertainty -hold $balance_pins
 }
-
-# CLOCK SLEW
-# Drivers only, with the global routes' parasitics. The repeaters went in
-# after the tree. A cell resized on the global routes outside the resizer's
-# incremental session stops the next repair with EST-0104, so this step comes
-# after timing repair, and the eco stage's hold step covers what it moves.
-source [file join [file dirname [info script]] clock_slew.tcl]
-::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route" "" global_routing
 
 # The legalisation also keeps the tree cells' trunk pins clear of the straps.
 source $::env(CLOCK_STACK_ROOM_TCL)
