@@ -4,6 +4,10 @@ RULES_DIR  := $(BUILD_DIR)/rules
 LEVEL      ?= brc_way
 THREADS    ?= 4
 OPENROAD   ?= openroad
+# The flow's place on this machine, as in flow/top.mk and flow/way.mk, so that
+# the test cases run from a bare environment too.
+FLOW_HOME  ?= /opt/orfs/flow
+export FLOW_HOME
 RUN_PYTHON := $(OPENROAD) -python -no_init -no_splash -threads $(THREADS) -exit
 
 # Test cases run through the stock flow. DFFHQx4 has no scan twin, and the

@@ -392,10 +392,15 @@ VIA12_M1 = [box for box in VIA["M1"].getBoxes() if box.getTechLayer().getName() 
 def cell_points(iterm):
     """The router's access point, then points on the pin's M1 shapes where
     VIA12's M1 enclosure lies inside the shape, nearest first. An access
-    point counts only where the enclosure lies inside the pin too: a stored
-    access point can be stale, from before a cell was resized or moved (at
-    the top, BUFx16f tree buffers kept their BUFx12f access point, off the
-    new pin, and their stacks missed the pin)."""
+    point counts only where it lies on the pin: a stored access point can be
+    stale, from before a cell was resized or moved (at the top, BUFx16f tree
+    buffers kept their BUFx12f access point, 0.1 um off the new pin, and
+    their stacks missed the pin). The router's points on a pin's edge stand,
+    with VIA12's enclosure reaching past the pin: requiring the whole
+    enclosure on the pin moved the stack of the partition's
+    clkbuf_2_0_0_c5_data_clk/Y (BUFx12) from such a point to the pin's
+    other strip, and the detailed route then stopped with DRT-1231 on that
+    pin (first partition build of clean run 4)."""
     inst = iterm.getInst()
     half_x, half_y = VIA12_M1.xMax(), VIA12_M1.yMax()
     pin_shapes = []
@@ -405,9 +410,7 @@ def cell_points(iterm):
                 pin_shapes.append(placed(inst, shape))
 
     def on_pin(point):
-        return any(x0 <= point[0] + VIA12_M1.xMin() and point[0] + VIA12_M1.xMax() <= x1 and
-                   y0 <= point[1] + VIA12_M1.yMin() and point[1] + VIA12_M1.yMax() <= y1
-                   for x0, y0, x1, y1 in pin_shapes)
+        return any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1 for x0, y0, x1, y1 in pin_shapes)
 
     points = [place_point(inst, *access.getPoint()) for access in iterm.getPrefAccessPoints()
               if access.getLayer().getName() == "M1"]
