@@ -80,6 +80,7 @@ global_route -congestion_iterations 30 \
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
+source [file join [file dirname [info script]] route_hold.tcl]
 
 source [file join [file dirname [info script]] clock_report.tcl]
 ::top::clock_summary "global route"
