@@ -309,7 +309,12 @@ Faults found in the first full pass
        on the issue write gate's leaf); brc_top_signoff_5 and
        brc_top_signoff_8 and 9 pass (55.3 ps). With the top's trunks routed
        by the flow (brc_top_signoff_10, de08a66) the same leaf fails again at
-       71.7 ps on 7 pins; it is in signoff/pending, cause not found.
+       71.7 ps on 7 pins. Cause: a register leaf's slew is its wire's, 75.2 ps
+       at SS and 71.7 ps at TT on the same extracted wires, so the 75 ps SS
+       limit did not stand for 60 ps at TT. Register leaves are held to 60 ps
+       at SS since 3fa7ecc (runs/brc_clean_run_4.rst); in a scratch route of
+       that commit the worst register clock pin read 53.0 ps at TT on the
+       flow's extracted wires (brc_top_route_9).
    * - F7
      - The victim choice counted a candidate that the PROBE found
        uncorrectable as valid with its age, so a good entry was evicted and
@@ -364,6 +369,29 @@ Faults found in the first full pass
        obstruction (127.994 to 127.667 um). Clean run 3 (211c9cd) built the
        top from synthesis on those views: its first global route has no
        overflow (1,054,398 um, runs/brc_clean_run_3.rst).
+   * - F12
+     - The trunk step took only access points where VIA12's whole M1
+       enclosure lies on the pin (de08a66). A partition buffer's router access
+       point on the edge of a 0.018 um pin strip was rejected, its stack went
+       to the pin's other strip, and the detailed route stopped with DRT-1231
+       on that pin (first start of clean run 4, 3fa7ecc).
+     - high
+     - An access point counts where the point lies on the pin, edges
+       included (b7b5bb4). The stale points that de08a66 rejects lie 0.1 um
+       off the pin and are still rejected.
+     - Clean run 4 at b7b5bb4: the partition routes with 0 violations and its
+       wire length equals clean run 3's (209,868 um).
+   * - F13
+     - Moving the top's clock slew step on the global routes ahead of timing
+       repair: a replace_cell leaves the resized nets' parasitics marked
+       invalid, the estimate from the global routes does not clear the mark,
+       and repair_design stops with EST-0104 (seen in a session of its own on
+       the tree database).
+     - high
+     - The stage estimates from placement, then from the global routes,
+       before the repair (3fa7ecc).
+     - The same session with that order runs repair_design; clean run 4's
+       global route stage passed it (runs/brc_clean_run_4.rst).
 
 Collisions at the ports
 -----------------------

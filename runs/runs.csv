@@ -47,3 +47,6 @@ brc_way_signoff_14,brc_way,211c9cd,signoff,10.3,0.0,9.8,0,0,3440.3,26655,"SIGNOF
 brc_top_route_7,brc_top,211c9cd,route,,,,0,0,,,"clean run 3 at 12 threads: top from synthesis on the new partition views; first global route 0 overflow, 1,054,398 um; 263 tree cells moved clear of straps; trunk step 1,461 stacks, 305 trunks routed alone with 0 violations, 307 patches; detailed route 11,183 to 0 violations in 5 passes; build stopped in the trunk ordering step: 3 BUFx16f outputs unreached (stale access points), fixed in de08a66"
 brc_top_route_8,brc_top,de08a66,views,16.7,0.0,-12.6,0,0,6498.9,44615,"clean run 3's top with its route stage run again at de08a66 in the same clone from its global route database with the trunk wires taken out, not from an empty folder; 1,461 stacks, 305 trunks, 315 patches; detailed route 11,432 to 0 violations; clock trunk rule 0, padding 0, M7 0; eco 96 RVT swaps, hold at FF -28.3 to -12.6 ps on 1 endpoint"
 brc_top_signoff_10,brc_top,de08a66,signoff,16.7,0.0,-12.6,0,0,6498.9,44615,"SIGNOFF FAIL on slack (hold at FF -12.6 ps, 1 endpoint, func and shift) and clocks (clock slew 71.7 ps at TT, 7 pins of the u_issue write leaf); 26 groups pass; IR 1.32/1.33%; port-register skew 24.3 ps, register skew 172.3 ps; scan shift, targets, scan exceptions and four-state pass; flat timing fails on the same hold endpoint"
+brc_way_eco_10,brc_way,b7b5bb4,views,10.3,0.0,9.8,0,0,3440.3,26655,"clean run 4 from an empty build folder at 8 threads; the same stacks, wire length (209,868 um) and figures as clean run 3; clock trunk rule 0, padding 0, M7 0; a first start at 3fa7ecc stopped in the detailed route with DRT-1231 on clkbuf_2_0_0_c5_data_clk/Y (access point rule, fixed in b7b5bb4)"
+brc_way_signoff_15,brc_way,b7b5bb4,signoff,10.3,0.0,9.8,0,0,3440.3,26655,"SIGNOFF PASS recorded; clean run 4; routing 0 violations, 0 shorts, 0 opens; IR 0.45% VDD, 0.49% VSS; register skew 56.8 ps, port skew 37.2 ps, clock slew 35.4 ps at TT; mutants 29/30 and 19/20; scan shift, targets and scan exceptions pass"
+brc_top_route_9,brc_top,3fa7ecc,views,17.1,0.0,8.3,0,0,6776.7,47195,"scratch route stage at 3fa7ecc, 4 threads, on the top of clean run 3's inputs rebuilt to the tree (same global route, 1,054,451 um, as clean run 4); hold repair on the global routes to +35.0 ps at FF, +14.2 ps at the end of the stage; trunks 1,464 stacks, 0 violations alone; detailed route 0 violations; final hold at FF -6.5 ps (6 endpoints), eco 27 Vt swaps to +8.3 ps; worst register clock pin 53.0 ps at TT in a session of its own; not a sign-off run"

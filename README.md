@@ -8,25 +8,21 @@ downstream forwarding table and installed into an 8-way skewed-associative table
 of 4,096 entries without stopping lookups. It is built on ASAP7 at 1.05 GHz as
 eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
-![Routed top with the eight way partitions and its clock trunks routed by the flow (brc_top_route_8: clean run 3's top with its route stage run again at de08a66)](runs/brc_top_route.png)
+![Routed top with the eight way partitions and its clock trunks routed by the flow (brc_top_route_10: clean run 4's top at b7b5bb4)](runs/brc_top_route.png)
 
-**The design is not signed off.** Clean run 3 (`make signoff` of main at
-211c9cd from an empty build folder, runs/brc_clean_run_3.rst) built the
-partition with its new route stage, which routes the clock trunks itself and
-hands them to the detailed router as fixed wiring. The partition gives
-SIGNOFF PASS (brc_way_signoff_14) with the clock trunk, padding and M7 rule
-counts all at 0, and its scan shift, targets and scan exception checks pass.
-The top, built from synthesis on the new partition views with the same
-trunk steps, stopped in its trunk ordering step on three stacks that missed
-their pins (stale access points on resized buffers, fixed in de08a66). Its
-route stage was then run again at de08a66 in the same folder, from its
-global route database, and the top's rule counts are now 0, 0 and 0 too
-(brc_top_route_8). But its sign-off fails (brc_top_signoff_10): hold at FF
-by 12.6 ps on one endpoint, because the routed clock tree is faster than the
-global route's estimate by more than the hold margin allows, and clock slew
-at TT, 71.7 ps against 60 ps on the u_issue write gate's leaf. The top's
-last SIGNOFF PASS is clean run 2's (67bb8db, runs/brc_clean_run_2.rst), with
-1,366 clock trunk segments against 0.
+**Clean run 4 is in progress; the design is not yet signed off.** Clean run
+4 (`make signoff` of main at b7b5bb4 from an empty build folder,
+runs/brc_clean_run_4.rst) rebuilt both levels. The partition gives SIGNOFF
+PASS (brc_way_signoff_15) with the clock trunk, padding and M7 rule counts at
+0, and its scan shift, targets and scan exception checks pass. The top was
+built to GDS with its own trunk route (rule counts 0, 0 and 0), and with
+the clock slew and hold changes of 3fa7ecc its hold at FF reads +8.1 ps and
+its worst register clock pin 53.0 ps at TT in the flow's own timing. At the
+time of this commit the top's sign-off had passed every group it had
+finished (slack and clocks among them) and was still running its DRC, LVS
+and IR-drop groups; the record gives the verdict once it ends. The top's
+scan shift, scan exceptions, four-state run and flat timing pass on the same
+databases.
 
 ## Targets and results
 
