@@ -3,7 +3,8 @@ Clean run 4
 
 `make signoff` on a fresh clone of main at b7b5bb4, with build/ linked to an
 empty folder, at the pinned thread counts (partition 8, top 12). It started
-at 02:19 UTC. A first start at 3fa7ecc (02:03 UTC) was stopped after its
+at 02:19 UTC. Both levels give SIGNOFF PASS, and every project check that
+had finished when this record was written passes (below). A first start at 3fa7ecc (02:03 UTC) was stopped after its
 partition build failed in the detailed route (DRT-1231, below); b7b5bb4
 fixes that and changes nothing else in the flow.
 
@@ -143,6 +144,39 @@ legalisation was tried in a session of its own (flow/brc_top/route_hold.tcl,
 committed in 19197c1, after clean run 4 had started): 134 endpoints, 89 s,
 hold at FF from +11.7 to +27.5 ps on the global routes, setup at SS -2.8 ps
 before and after. It is not part of clean run 4.
+
+Top sign-off
+------------
+
+::
+
+  PASS top_signoff (2319 s)
+  SIGNOFF PASS brc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==================================  ==================  ==================
+figure                              rerun at de08a66    clean run 4
+==================================  ==================  ==================
+setup func / shift, SS              +16.7 / +4,195.8 ps +15.5 / +4,184.6 ps
+setup func / shift, FF              +222.8 / +4,508.4   +222.1 / +4,503.7 ps
+hold func / shift, SS               +31.7 / +31.7 ps    +31.8 / +31.8 ps
+hold func / shift, FF               -12.6 / -12.6 ps    +8.3 / +8.1 ps
+port-register skew (largest)        24.3 ps             25.1 ps (47.6)
+register skew, SS                   172.3 ps            177.3 ps
+insertion delay, SS (mean)          682.2 ps            685.6 ps
+clock slew, TT                      71.7 ps             51.9 ps (60)
+IR drop VDD / VSS                   1.32 / 1.33%        1.30 / 1.32% (2%)
+power, TT                           359.4 mW            359.5 mW
+cells, utilisation                  44,615, 70.9%       47,452, 71.1%
+wire length                         987,590 um          990,177 um
+DRC, LVS, routing                   pass                pass, 0 violations
+                                                        on 47,996 nets
+mutants                             30 of 30, 20 of 20  30 of 30, 20 of 20
+==================================  ==================  ==================
+
+The worst clock slew is now on two lock-up latches of clknet_leaf_292_clk_regs
+(51.9 ps), no longer on the u_issue write leaf. The targets check, run by
+hand once the sign-off's report existed: SLVT 0.47%, IR-drop sums 1.75% on
+VDD and 1.81% on VSS of 3% (pass).
 
 The top's checks
 ----------------

@@ -50,3 +50,5 @@ brc_top_signoff_10,brc_top,de08a66,signoff,16.7,0.0,-12.6,0,0,6498.9,44615,"SIGN
 brc_way_eco_10,brc_way,b7b5bb4,views,10.3,0.0,9.8,0,0,3440.3,26655,"clean run 4 from an empty build folder at 8 threads; the same stacks, wire length (209,868 um) and figures as clean run 3; clock trunk rule 0, padding 0, M7 0; a first start at 3fa7ecc stopped in the detailed route with DRT-1231 on clkbuf_2_0_0_c5_data_clk/Y (access point rule, fixed in b7b5bb4)"
 brc_way_signoff_15,brc_way,b7b5bb4,signoff,10.3,0.0,9.8,0,0,3440.3,26655,"SIGNOFF PASS recorded; clean run 4; routing 0 violations, 0 shorts, 0 opens; IR 0.45% VDD, 0.49% VSS; register skew 56.8 ps, port skew 37.2 ps, clock slew 35.4 ps at TT; mutants 29/30 and 19/20; scan shift, targets and scan exceptions pass"
 brc_top_route_9,brc_top,3fa7ecc,views,17.1,0.0,8.3,0,0,6776.7,47195,"scratch route stage at 3fa7ecc, 4 threads, on the top of clean run 3's inputs rebuilt to the tree (same global route, 1,054,451 um, as clean run 4); hold repair on the global routes to +35.0 ps at FF, +14.2 ps at the end of the stage; trunks 1,464 stacks, 0 violations alone; detailed route 0 violations; final hold at FF -6.5 ps (6 endpoints), eco 27 Vt swaps to +8.3 ps; worst register clock pin 53.0 ps at TT in a session of its own; not a sign-off run"
+brc_top_route_10,brc_top,b7b5bb4,views,15.5,0.0,8.1,0,0,6787.9,47452,"clean run 4 from an empty build folder at 12 threads; first global route 0 overflow, 1,054,451 um; clock slew step on the global routes ahead of repair (10 drivers sized); hold repair to 35 ps, 5,261 endpoints in 4,928 s, +14.2 ps at FF at the end of the stage; 264 tree cells moved clear of straps; 1,464 stacks, 306 trunks alone with 0 violations, 331 patches kept; detailed route 11,450 to 0; extracted hold at FF -6.1 ps (4 endpoints), eco 31 Vt swaps to +8.1 ps; clock trunk rule 0, padding 0, M7 0"
+brc_top_signoff_11,brc_top,b7b5bb4,signoff,15.5,0.0,8.1,0,0,6787.9,47452,"SIGNOFF PASS recorded; clean run 4; 28 groups pass; hold at FF +8.3 func, +8.1 shift; clock slew 51.9 ps at TT; port-register skew 25.1 ps, register skew 177.3 ps, insertion 685.6 ps; IR 1.30/1.32% (sums 1.75/1.81%); routing 0 violations on 47,996 nets; mutants 30/30 and 20/20; scan shift, targets, scan exceptions, four-state and flat timing pass"

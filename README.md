@@ -10,58 +10,54 @@ eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
 ![Routed top with the eight way partitions and its clock trunks routed by the flow (brc_top_route_10: clean run 4's top at b7b5bb4)](runs/brc_top_route.png)
 
-**Clean run 4 is in progress; the design is not yet signed off.** Clean run
-4 (`make signoff` of main at b7b5bb4 from an empty build folder,
-runs/brc_clean_run_4.rst) rebuilt both levels. The partition gives SIGNOFF
-PASS (brc_way_signoff_15) with the clock trunk, padding and M7 rule counts at
-0, and its scan shift, targets and scan exception checks pass. The top was
-built to GDS with its own trunk route (rule counts 0, 0 and 0), and with
-the clock slew and hold changes of 3fa7ecc its hold at FF reads +8.1 ps and
-its worst register clock pin 53.0 ps at TT in the flow's own timing. At the
-time of this commit the top's sign-off had passed every group it had
-finished (slack and clocks among them) and was still running its DRC, LVS
-and IR-drop groups; the record gives the verdict once it ends. The top's
-scan shift, scan exceptions, four-state run and flat timing pass on the same
-databases.
+**Both levels give SIGNOFF PASS from one clean run.** Clean run 4 (`make
+signoff` of main at b7b5bb4 on a fresh clone, with build/ linked to an empty
+folder, runs/brc_clean_run_4.rst) rebuilt the partition and the top to GDS,
+ECOs included, and ran sign-off and the project's checks. The partition
+gives SIGNOFF PASS (brc_way_signoff_15) and the top gives SIGNOFF PASS
+(brc_top_signoff_11), with the clock trunk, padding and M7 rule counts at 0
+at both levels, scan shift through every chain, the four-state run, the
+targets (SLVT share, IR-drop sum), scan exceptions and flat timing passing.
+The flow changes that closed the top's last two classes, clock slew at TT on
+a register leaf and hold at FF, are in 3fa7ecc; b7b5bb4 fixed an access
+point rule that had stopped the run's first start.
 
 ## Targets and results
 
-The partition's figures are clean run 3's at 211c9cd (brc_way_eco_9 and
-brc_way_signoff_14). The top's and the whole design's are those of clean run
-3's top with its route stage run again at de08a66 (brc_top_route_8 and
-brc_top_signoff_10), which is not from an empty folder; where they fail,
-clean run 2's passing figure (67bb8db, brc_top_signoff_9) is given beside
-them. Slack is at SS for setup and FF for hold unless stated, in the
-sign-off SDCs, on extracted parasitics.
+Every routed figure is from clean run 4 at b7b5bb4 (brc_way_eco_10 and
+brc_way_signoff_15, brc_top_route_10 and brc_top_signoff_11). Slack is at SS
+for setup and FF for hold unless stated, in the sign-off SDCs, on extracted
+parasitics.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 lookup per cycle | 1.000 | bench `test=workload`, brc_top_signoff_10, de08a66 |
-| latency | at most 12 cycles | 10 | bench `test=workload`, brc_top_signoff_10, de08a66 |
+| throughput | 1 lookup per cycle | 1.000 | bench `test=workload`, brc_top_signoff_11, b7b5bb4 |
+| latency | at most 12 cycles | 10 | bench `test=workload`, brc_top_signoff_11, b7b5bb4 |
 | way setup, placed (ideal clocks) | within 5% of 952 ps | +43.5 ps | brc_way_place_1, c9092f1 |
 | top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 |
-| way setup / hold, routed | 0 / 0 | +10.3 ps / +9.8 ps, func and shift | brc_way_signoff_14, 211c9cd |
-| top setup / hold, routed | 0 / 0 | +16.7 ps / **-12.6 ps** (1 endpoint), func and shift; clean run 2 +15.4 / +5.0 ps | brc_top_signoff_10, de08a66 |
-| top port-register skew | 47.6 ps | 24.3 ps | brc_top_signoff_10 |
-| top clock slew | 60 ps at TT | **71.7 ps** (7 pins of the u_issue write leaf); clean run 2 55.3 ps | brc_top_signoff_10 |
+| way setup / hold, routed | 0 / 0 | +10.3 ps / +9.8 ps, func and shift | brc_way_signoff_15, b7b5bb4 |
+| top setup / hold, routed | 0 / 0 | +15.5 ps / +8.3 ps func, +8.1 ps shift | brc_top_signoff_11, b7b5bb4 |
+| way port-register skew | 47.6 ps | 37.2 ps | brc_way_signoff_15 |
+| top port-register skew | 47.6 ps | 25.1 ps | brc_top_signoff_11 |
+| clock slew | 60 ps at TT | way 35.4 ps, top 51.9 ps | brc_way_signoff_15, brc_top_signoff_11 |
 | placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 |
-| routed cells, all levels | | 8 x 26,655 + 44,615 = 257,855 | brc_way_eco_9, brc_top_route_8 |
-| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_14, brc_top_signoff_10 (goals) |
-| SLVT share | at most 35% | 0.36% way, 0.50% top | `make check-targets-way` and `-top`, brc_way_eco_9, brc_top_route_8 |
-| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, clean run 3 |
-| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_9, brc_top_route_8 |
-| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_14, brc_top_signoff_10 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 0, 0, 0 at both levels; clean run 2's top 1,366, 0, 0 | `make rules-count`, brc_way_eco_9, brc_top_route_8; runs/brc_clean_run_3.rst |
-| static IR drop, way | 1% | 0.45% VDD, 0.49% VSS | brc_way_signoff_14 |
-| static IR drop, top | 2% | 1.32% VDD, 1.33% VSS | brc_top_signoff_10 |
-| static IR drop, both levels | 3% | VDD 1.76%, VSS 1.82% | `make check-targets-top`, brc_top_route_8 |
-| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_14 |
-| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_10 |
-| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 99.1 / 96.9% | brc_way_signoff_14, brc_top_signoff_10 |
-| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top`, brc_way_eco_9, brc_top_route_8 |
-| four-state run after reset | no unknown control output | pass | `make fourstate`, clean run 3 and the rerun |
-| whole sign-off, both levels | SIGNOFF PASS | way PASS; top **FAIL** on hold and clock slew (clean run 2's top: PASS) | brc_way_signoff_14, brc_top_signoff_10 |
-| flat timing | 0 | **fail**: setup +10.3 ps at SS, hold -12.6 ps at FF on the top's endpoint (func and shift); clean run 2 passed | `make flat-timing`, brc_top_route_8 |
+| routed cells, all levels | | 8 x 26,655 + 47,452 = 260,692 | brc_way_signoff_15, brc_top_signoff_11 |
+| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_15, brc_top_signoff_11 (goals) |
+| SLVT share | at most 35% | 0.36% way, 0.47% top | `make check-targets-way` and `-top`, clean run 4 |
+| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, brc_way_signoff_15 |
+| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_10, brc_top_route_10 |
+| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_15, brc_top_signoff_11 |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 0, 0, 0 at both levels | `make rules-count`, clean run 4 |
+| static IR drop, way | 1% | 0.45% VDD, 0.49% VSS | brc_way_signoff_15 |
+| static IR drop, top | 2% | 1.30% VDD, 1.32% VSS | brc_top_signoff_11 |
+| static IR drop, both levels | 3% | VDD 1.75%, VSS 1.81% | `make check-targets-top`, clean run 4 |
+| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_15 |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_11 |
+| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 99.1 / 96.9% | brc_way_signoff_15, brc_top_signoff_11 |
+| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top`, clean run 4 |
+| four-state run after reset | no unknown control output | pass | `make fourstate`, clean run 4 |
+| whole sign-off, both levels | SIGNOFF PASS | PASS at both levels | brc_way_signoff_15, brc_top_signoff_11 |
+| flat timing | 0 | setup +10.3 ps at SS, hold +8.1 ps at FF (func and shift) | `make flat-timing`, clean run 4 |
 | CI time, clean clone, empty HOME | 20 min | 484 s at v1.0, 498 s at 2d8ff35 (idle machine); 888 s (26e6510) and 819 s (6fdad01) on 7 cores beside a flow or sign-off run | runs/ci_clean_clone_1.rst |
 
 Figures that rest on the SRAM's typical-only timing view or on the
@@ -137,29 +133,20 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
-- Top hold at FF: -12.6 ps on one endpoint (u_delay/c9_key[153] to
-  u_miss/return_key[153]) in brc_top_signoff_10, func and shift, and in flat
-  timing. With the trunks routed by the flow, the routed clock tree is 36 to
-  50 ps faster than the global route's estimate, and hold at FF fell from
-  +6.8 ps on the global routes to -28.3 ps after extraction (clean run 2:
-  +12.0 to -7.8 ps). The eco's 96 Vt swaps left one endpoint whose path
-  cells are already at the slowest Vt. The hold margin on the global routes
-  has not been measured again for the new route stage
-  (runs/brc_clean_run_3.rst).
-- Top clock slew at TT: 71.7 ps against 60 ps on 7 pins of the u_issue write
-  gate's leaf (brc_top_signoff_10; clean run 2: 55.3 ps). The slew step on
-  the global routes already left that leaf at 93.8 ps at SS; why it is
-  slower than in clean run 2 was not found.
-- The clock trunk layer rule is 0 at both levels (brc_way_eco_9 from clean
-  run 3; brc_top_route_8, the top's route stage run again at de08a66 in
-  clean run 3's folder), from the route stage that builds straight via
-  stacks at the trunk pins, routes the trunks alone from the stack tops and
-  fixes them before the detailed route (runs/brc_way_clock_rule_4.rst and
-  _5.rst; five earlier attempts in _1 to _3). Neither result comes from one
-  clean run of one commit, and the top's is not from an empty folder. On
-  clean run 2's top database the trunks alone left 2 violations on 3 nets
-  with a non-default rule, which the step leaves to the router; the stack
-  planner does not keep such a rule's spacing (runs/brc_way_clock_rule_5.rst).
+- Top hold at FF passes with +8.1 ps (brc_top_signoff_11), but only after
+  the eco's 31 Vt swaps: the flow lost 20.3 ps from the end of the global
+  route stage (+14.2 ps) to extraction (-6.1 ps on 4 endpoints). Hold repair
+  on the global routes to 35 ps took 4,928 s of the top's 12,664 s build,
+  and the legalisation after it cost about 21 ps of the 35. A second hold
+  round after that legalisation (flow/brc_top/route_hold.tcl, 19197c1) was
+  tried only in a session of its own (+11.7 to +27.5 ps on the global
+  routes, 89 s) and has not been through a full run; with it the 35 ps
+  margin could likely come down.
+- The trunk planner does not keep a non-default rule's spacing (0.064 um on
+  M6 and M7 for the top's root nets). On clean run 2's top database this gave
+  2 trunk-route violations; in clean runs 3 and 4 the trunks routed alone
+  with 0. A planner that keeps it left 9 pins without a stack
+  (runs/brc_way_clock_rule_5.rst).
 - The top's route stage rewrites 5_1_grt.odb in place, so repeating its
   trunk step needs the global route stage again (about 80 minutes at the
   top) or a copy of its database with the trunk wires taken out.
@@ -167,15 +154,16 @@ global route database and on two bad copies of it, outside CI).
   overflowed once (brc_top_route_5): its one leftover routing cell lay inside
   a south partition's obstruction next to a corner pin. On the views of
   clean run 3's partition, whose trunks the partition routes on its own
-  layers, the top's first global route has no overflow (1,054,398 um), as on
-  clean run 2's.
+  layers, the top's first global route has no overflow (1,054,398 um in clean
+  run 3, 1,054,451 um in clean run 4), as on clean run 2's.
 - The top's register arrivals spread over 219 ps at SS (601 to 820 ps) in
-  clean run 2, and over 172 ps (607 to 779 ps) in brc_top_route_8, from the
+  clean run 2, over 172 ps (607 to 779 ps) in brc_top_route_8 and over 177 ps
+  (611 to 789 ps) in clean run 4 (brc_top_signoff_11), from the
   gated collect branches that the balance step leaves late. It costs hold
   buffers at the top (7,390 HB cells in clean run 1) and is recorded in
   runs/brc_clean_run_1.rst.
-- The bench took 47.4 s at the partition and 58.3 s at the top in clean run
-  2, beside the top's build, and 43.9 and 38.8 s alone in release run 2.
+- The bench took 47.9 s at the partition and 51.2 s at the top in clean run
+  4, beside the other level's build or checks (clean run 2: 47.4 and 58.3 s), and 43.9 and 38.8 s alone in release run 2.
   Sign-off notes gatesim and mutants as slow above 40 s.
 - Two RTL observations from the collision review stand unchanged: the
   installer's skip path cannot be reached from the ports, so SKIPPED stays 0,
@@ -189,6 +177,7 @@ global route database and on two bad copies of it, outside CI).
   the project's own proof. That proof is now `make check-scan-exceptions-way`
   and `-top` (doc/specification.rst, timing budgets), which pass on clean
   run 2's netlists. Sign-off itself still prints the note.
-- `signoff run --release` passes on clean run 2's databases at both levels
+- `signoff run --release` has not been run on clean run 4's databases. It
+  passed on clean run 2's databases at both levels
   (29 passed in the partition, 30 at the top). Its bars do not cover the
-  project's own rule counts, which stay open.
+  project's own rule counts, which `make signoff` checks.
