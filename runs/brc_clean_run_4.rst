@@ -3,8 +3,25 @@ Clean run 4
 
 `make signoff` on a fresh clone of main at b7b5bb4, with build/ linked to an
 empty folder, at the pinned thread counts (partition 8, top 12). It started
-at 02:19 UTC. Both levels give SIGNOFF PASS, and every project check that
-had finished when this record was written passes (below). A first start at 3fa7ecc (02:03 UTC) was stopped after its
+at 02:19 UTC and ended at 07:29 UTC. Both levels give SIGNOFF PASS and
+every step passes, so the design is signed off at b7b5bb4. The run's
+steps and last line::
+
+  PASS way_build (2954 s)
+  PASS top_build (12664 s)
+  PASS way_signoff (1575 s)
+  PASS way_rules (6 s)
+  PASS way_scan (78 s)
+  PASS way_targets (2 s)
+  PASS way_scan_exceptions (6 s)
+  PASS top_signoff (2319 s)
+  PASS top_rules (19 s)
+  PASS top_scan (441 s)
+  PASS top_targets (3 s)
+  PASS top_scan_exceptions (18 s)
+  PASS flat_timing (155 s)
+  PASS fourstate (5 s)
+  14 passed, 0 failed A first start at 3fa7ecc (02:03 UTC) was stopped after its
 partition build failed in the detailed route (DRT-1231, below); b7b5bb4
 fixes that and changes nothing else in the flow.
 
@@ -182,9 +199,9 @@ The top's checks
 ----------------
 
 The top's rule counts, scan shift, scan exceptions, four-state run and flat
-timing were also run beside the top's sign-off, on the same databases, so
-that their results came before it ended; `make signoff` runs them again after
-the sign-off.
+timing were also run by hand beside the top's sign-off, on the same
+databases, so that their results came before it ended. `make signoff` ran
+them again after the sign-off, and all passed there too (above).
 
 ::
 
