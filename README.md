@@ -58,7 +58,7 @@ parasitics.
 | four-state run after reset | no unknown control output | pass | `make fourstate`, clean run 4 |
 | whole sign-off, both levels | SIGNOFF PASS | PASS at both levels | brc_way_signoff_15, brc_top_signoff_11 |
 | flat timing | 0 | setup +10.3 ps at SS, hold +8.1 ps at FF (func and shift) | `make flat-timing`, clean run 4 |
-| CI time, clean clone, empty HOME | 20 min | 484 s at v1.0, 498 s at 2d8ff35 (idle machine); 888 s (26e6510) and 819 s (6fdad01) on 7 cores beside a flow or sign-off run | runs/ci_clean_clone_1.rst |
+| CI time, clean clone, empty HOME | 20 min | 484 s at v1.0, 498 s at 2d8ff35, 582 s at 5f5e280 (idle machine); 888 s (26e6510) and 819 s (6fdad01) on 7 cores beside a flow or sign-off run | runs/ci_clean_clone_1.rst |
 
 Figures that rest on the SRAM's typical-only timing view or on the
 partitions' Liberty views are estimates.
