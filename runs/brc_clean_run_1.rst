@@ -2,9 +2,9 @@ Clean build and sign-off, run 1
 ===============================
 
 `make signoff` from a fresh clone of main, with build/ linked to an empty
-folder, at the pinned thread counts (partition 8, top 12). It is the first
-whole run of the closure milestone. It is not the single clean run that
-closure asks for, because it was restarted four times on flow faults that it
+folder, at the pinned thread counts (partition 8, top 12). It is the
+project's first whole run of `make signoff`. It is not one clean run from an
+empty folder, because it was restarted four times on flow faults that it
 found, and the partition's eco and views stages were run again inside it.
 Each restart and what it kept is listed below.
 

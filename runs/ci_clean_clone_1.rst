@@ -46,3 +46,27 @@ empty HOME, pinned to 7 cores (`taskset -c 8-14`) while the top's
 `signoff run --release` used 8 jobs on the machine. The top's function
 checks set the time (819 s), then the partition's (720 s) and the rule
 tests (553 s).
+
+Release 1.1
+-----------
+
+On 1a2411323c0cdf71e5a1342a48c52ba16f297f08, release 1.1's commit, the
+command passed in 994 s on a fresh clone with HOME set to an empty folder,
+pinned to 7 cores (`taskset -c 8-14`) while the release run's partition
+build used 8 threads on the machine (14:13 to 14:30 UTC)::
+
+  PASS model_tests (9 s)
+  PASS rules_tests (637 s)
+  PASS floorplan_check_tests (280 s)
+  PASS way_function (941 s)
+  PASS top_function (993 s)
+  PASS way_place (668 s)
+  PASS way_floorplan_check (4 s)
+  PASS way_early (69 s)
+  PASS top_synth (151 s)
+  PASS top_early (60 s)
+  10 passed, 0 failed
+
+The top's function checks set the time again. The figure is below the
+20-minute aim only with 7 cores to itself; on the idle machine the same
+command took 582 s at 5f5e280.

@@ -65,20 +65,20 @@ partitions' Liberty views are estimates.
 
 ## Release 1.0
 
-`git checkout v1.0`, then `make signoff`, which takes hours from an empty build
-folder, and `make handoff`. The hand-off views of both levels land in
-build/brc_way/handoff and build/brc_top/handoff: GDS, LEF abstract, Liberty
-at SS, TT and FF, Verilog netlist, SPEF at the slow and fast corners, a
-standalone SDC per mode, and the rule counters with their reports.
-doc/integration.rst lists them and gives what chip integration needs. The
-release's hand-off read-back is in runs/handoff_readback_2.rst. Read back at
-the top with the partition's views, the timing matches the top's sign-off
-within 0.0014 ps at every endpoint.
-
-Clean run 2 (67bb8db) built main's flow of then from an empty folder, and
-its final databases at both levels are the release's byte for byte. Since
-then the route stage of both levels routes the clock trunks itself
-(a66e4d9 to de08a66), so main's databases differ from the release's.
+Release 1.0 **failed the clock trunk rule** (421 segments in the partition
+and 1,366 at the top, against 0), so it was not signed off under the
+specification's rules, although `signoff` gave SIGNOFF PASS at both levels
+(brc_way_signoff_9, brc_top_signoff_8; runs/brc_release_2.rst). It was cut
+at commit b9ce6d7 (annotated tag `v1.0`, branch `release-1.0`) from clean run
+1's databases. That commit, its branch and its tag are not in this
+repository's history on main, so a clone of main cannot check them out, and
+its full hash was not written down. Clean run 2 at
+67bb8dbef5b19ce49d43c8f736184c7b0ad20055, which is on main, rebuilt release
+1.0's final databases at both levels byte for byte
+(runs/brc_clean_run_2.rst): `git checkout 67bb8dbef5b19ce49d43c8f736184c7b0ad20055`,
+then `make signoff` and `make handoff`, gives them again. Its hand-off
+read-back is in runs/handoff_readback_2.rst, and the figures of its
+integration notes were replaced by release 1.1's.
 
 ## Layout of the repository
 
