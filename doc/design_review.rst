@@ -11,10 +11,13 @@ fixed plan gave S1 to S4.
 Bench runs are named by their `+test=` argument, model tests live in
 model/test_*.py, Murphi models in model/murphi/, and flow runs are recorded in
 runs/. The Murphi results are kept in the model-checking note. The latest
-whole sign-off runs are those of clean run 4 at b7b5bb4
-(runs/brc_clean_run_4.rst): brc_way_signoff_15 and brc_top_signoff_11, both
-SIGNOFF PASS. Release 1.0's were brc_way_signoff_9 and brc_top_signoff_8
-(runs/brc_release_2.rst), on the databases of clean run 1.
+whole sign-off runs are those of release run 3 at 1a24113, release 1.1
+(runs/brc_release_3.rst): brc_way_signoff_16 and brc_top_signoff_12, both
+SIGNOFF PASS, and `signoff run --release` passes at both levels on the same
+databases. Before it, clean run 4 at b7b5bb4 (runs/brc_clean_run_4.rst)
+gave brc_way_signoff_15 and brc_top_signoff_11. Release 1.0's were
+brc_way_signoff_9 and brc_top_signoff_8 (runs/brc_release_2.rst), on the
+databases of clean run 1, with the clock trunk rule failed (421 and 1,366).
 
 First review
 ------------

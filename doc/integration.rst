@@ -41,7 +41,8 @@ test            south       `scan_en`, `test_mode`, `scan_in[8:0]`,   11    9   
 Every `lkup_`, `res_` and `ft_` port is registered next to its pin inside the
 block, so the chip owns the rest of the cycle on each of them.
 
-The pins stand as follows in release 1.0 (brc_top_route_4). West
+The pins stand as follows in release 1.1 (brc_top_route_11 of release run 3,
+read from its hand-off LEF). West
 and east pins are 0.084 um deep, south pins 0.038 um (M3) or 0.084 um (M5).
 Spans are from the block's south-west corner.
 
@@ -90,25 +91,28 @@ both     10 ns     mode `shift`, with `scan_en` and `test_mode` high
 The port budgets above count from the mean clock arrival at the block's
 registers, not from the `clk` pin. The chip should clock the registers that
 face these ports at the same mean arrival, or charge the difference to its own
-side of the budget. The figures of release 1.0 (brc_top_route_4, signed off as
-brc_top_signoff_8) are:
+side of the budget. The figures of release 1.1 (release run 3: brc_top_route_11,
+signed off as brc_top_signoff_12) are below. Insertion delay, port offset and
+slew are sign-off's; the register and partition pin arrivals are the flow's
+final timing report on the same database and extraction.
 
 ===========================================  ========  ========  ========
 figure, from the `clk` pin                   SS        TT        FF
 ===========================================  ========  ========  ========
-insertion delay (mean register arrival)      686.7 ps  518.1 ps  421.4 ps
-register arrivals, earliest to latest        600.7 to            350.1 to
-                                             819.9 ps            469.7 ps
-register skew                                219.2 ps            119.5 ps
-partitions' `clk` pins                       315.1 to            204.2 to
-                                             352.9 ps            228.5 ps
-port registers' largest offset from the      22.5 ps
+insertion delay (mean register arrival)      685.6 ps  516.3 ps  419.3 ps
+register arrivals, earliest to latest        609.1 to            351.5 to
+                                             782.5 ps            445.2 ps
+register skew                                173.4 ps            93.7 ps
+partitions' `clk` pins                       325.4 to            208.7 to
+                                             364.1 ps            231.0 ps
+port registers' largest offset from the      23.7 ps   23.5 ps   24.2 ps
 mean (sign-off window 47.6 ps)
-clock slew at the clock pins                           55.3 ps
+clock slew at the clock pins                           51.8 ps
 ===========================================  ========  ========  ========
 
-Inside a partition the mean register arrival is 302.1 ps at SS and 176.3 ps
-at FF from its own `clk` pin (brc_way_signoff_9). The top's register skew comes
+Inside a partition the mean register arrival is 304.4 ps at SS, 223.9 ps at
+TT and 177.8 ps at FF from its own `clk` pin (brc_way_signoff_16), with a
+register skew of 56.8 ps and port registers within 37.2 ps of the mean at SS. The top's register skew comes
 from the eight collect branches, which arrive late. It is not a port figure,
 since the port registers stay inside the window.
 
@@ -195,19 +199,20 @@ item                       figure               state
 =========================  ===================  ==============================
 SRAM power                 3 mW each, 144 mW    assumed for IR analysis
                                                 (estimate: typical-only model)
-partition power            42.2 mW at TT        brc_way_signoff_9, the
+partition power            42.2 mW at TT        brc_way_signoff_16, the
                                                 partition's own workload run
                                                 (estimate: SRAM at 3 mW)
-block power                359.7 mW at TT       brc_top_signoff_8, the
+block power                359.5 mW at TT       brc_top_signoff_12, the
                                                 sustained workload, with each
                                                 partition charged 42.2 mW
-top's own power            22.2 mW at TT        the same run, of which the
-                                                clock tree 9.4 mW
-IR drop, partition         7 mV limit           0.45% VDD, 0.50% VSS (3.5 mV),
-                                                brc_way_signoff_9
-IR drop, top               14 mV limit          1.30% VDD, 1.32% VSS (9.3 mV),
-                                                brc_top_signoff_8
-IR drop, both levels       3% limit             1.75% VDD, 1.82% VSS
+top's own power            22.3 mW at TT        the same run, of which the
+                                                clock tree 9.5 mW
+IR drop, partition         7 mV limit           0.45% VDD, 0.49% VSS (3.4 mV),
+                                                brc_way_signoff_16
+IR drop, top               14 mV limit          1.30% VDD, 1.32% VSS (9.2 mV),
+                                                brc_top_signoff_12
+IR drop, both levels       3% limit             1.75% VDD, 1.81% VSS, release
+                                                run 3's targets check
 =========================  ===================  ==============================
 
 Scan
@@ -235,8 +240,8 @@ chain    ports                   stages        contents
          `scan_out[8]`
 =======  ======================  ============  ================================
 
-The figures are from the scan shift simulation of release 1.0's netlists (9
-chains, 30,979 stages). Synchroniser flops stay out of the chains. In function
+The figures are from the scan shift simulation of release run 3's netlists (9
+chains, 30,979 stages; 8 chains and 3,029 stages in the partition). Synchroniser flops stay out of the chains. In function
 the lockup latches hold 0, so the partitions' scan inputs never toggle.
 
 Partition views at the top
@@ -245,14 +250,15 @@ Partition views at the top
 The top is built and timed with each partition as a hard macro: the LEF
 abstract for placement and routing, and the Liberty view of the corner for
 timing. The views come from the partition's own routed and extracted
-database, so its clock insertion (302.1 ps at SS to its registers) is inside
+database, so its clock insertion (304.4 ps at SS to its registers) is inside
 every arc from its `clk` pin. The top's tree balances the partitions' `clk`
 pins against its own registers with that insertion in mind. The views time
 the partition alone, without the top's derates and uncertainty, which the top
 applies. Flat timing of both netlists with their SPEF checks the boundary
 (`make flat-timing`). The partition keeps 10 ps of hold at FF on its own,
-as a margin for flat timing, whose worst hold in release 1.0 was +3.1 ps
-against the partition's +9.9 ps alone.
+as a margin for flat timing, whose worst hold in release run 3 was +9.1 ps
+at FF (shift; +10.1 ps in func), against the partition's +9.8 ps alone. Flat
+setup at SS was +10.3 ps.
 
 M7 reservation
 --------------
@@ -272,7 +278,10 @@ length             the full height of the die, 0 to 360 um
 =================  ==================================================
 
 No block wire, via landing, pin or power strap uses them, and the LEF's M7
-obstruction leaves them open. The block's own M7 use is the clock trunk in the centre channel and its north-south
+obstruction leaves them open. In release run 3 the rule counter checked the
+top's 207,200 M7 shapes against the 2,813 reserved tracks of 11,250 on
+brc_top_route_11's final database and found 0 on them (m7_track_reserve 0,
+with clock_trunk_layers 0 and cell_padding 0 at both levels). The block's own M7 use is the clock trunk in the centre channel and its north-south
 routing between the reserved tracks.
 
 Hand-off views
@@ -280,8 +289,8 @@ Hand-off views
 
 `make handoff` checks that both levels' stages are up to date (and builds any
 that are not), writes their views and reads each view back in fresh sessions,
-comparing the top's timing with its sign-off run (runs/handoff_readback_2.rst
-for release 1.0). Every file below is generated into the build folder.
+comparing the top's timing with its sign-off run (runs/handoff_readback_3.rst
+for release 1.1). Every file below is generated into the build folder.
 
 ==========  ===============================================  ================================
 view        path under build/                                contents

@@ -52,3 +52,7 @@ brc_way_signoff_15,brc_way,b7b5bb4,signoff,10.3,0.0,9.8,0,0,3440.3,26655,"SIGNOF
 brc_top_route_9,brc_top,3fa7ecc,views,17.1,0.0,8.3,0,0,6776.7,47195,"scratch route stage at 3fa7ecc, 4 threads, on the top of clean run 3's inputs rebuilt to the tree (same global route, 1,054,451 um, as clean run 4); hold repair on the global routes to +35.0 ps at FF, +14.2 ps at the end of the stage; trunks 1,464 stacks, 0 violations alone; detailed route 0 violations; final hold at FF -6.5 ps (6 endpoints), eco 27 Vt swaps to +8.3 ps; worst register clock pin 53.0 ps at TT in a session of its own; not a sign-off run"
 brc_top_route_10,brc_top,b7b5bb4,views,15.5,0.0,8.1,0,0,6787.9,47452,"clean run 4 from an empty build folder at 12 threads; first global route 0 overflow, 1,054,451 um; clock slew step on the global routes ahead of repair (10 drivers sized); hold repair to 35 ps, 5,261 endpoints in 4,928 s, +14.2 ps at FF at the end of the stage; 264 tree cells moved clear of straps; 1,464 stacks, 306 trunks alone with 0 violations, 331 patches kept; detailed route 11,450 to 0; extracted hold at FF -6.1 ps (4 endpoints), eco 31 Vt swaps to +8.1 ps; clock trunk rule 0, padding 0, M7 0"
 brc_top_signoff_11,brc_top,b7b5bb4,signoff,15.5,0.0,8.1,0,0,6787.9,47452,"SIGNOFF PASS recorded; clean run 4; 28 groups pass; hold at FF +8.3 func, +8.1 shift; clock slew 51.9 ps at TT; port-register skew 25.1 ps, register skew 177.3 ps, insertion 685.6 ps; IR 1.30/1.32% (sums 1.75/1.81%); routing 0 violations on 47,996 nets; mutants 30/30 and 20/20; scan shift, targets, scan exceptions, four-state and flat timing pass"
+brc_way_eco_11,brc_way,1a24113,views,10.3,0.0,9.8,0,0,3440.3,26655,"release run 3 (release 1.1) from an empty build folder at 8 threads, beside CI for its first 17 minutes; the same wire length (209,868 um), eco swaps (6) and figures as clean run 4; clock trunk rule 0, padding 0, M7 0"
+brc_way_signoff_16,brc_way,1a24113,signoff,10.3,0.0,9.8,0,0,3440.3,26655,"SIGNOFF PASS recorded; release run 3; every figure as brc_way_signoff_15 apart from the bench time (43.5 s); signoff run --release on the same database SIGNOFF PASS, 28 passed; scan shift, targets and scan exceptions pass"
+brc_top_route_11,brc_top,1a24113,views,16.4,0.0,9.1,0,0,6801.8,47588,"release run 3 from an empty build folder at 12 threads, with the second hold round (19197c1); first global route 0 overflow; hold repair to 35 ps, 5,261 endpoints, 278 buffers in 5,410 s; second round 134 endpoints, 28 buffers, 148 s; +27.2 ps at FF and -1.1 ps setup at SS at the end of the stage (clean run 4: +14.2 and +3.7); detailed route 0 violations; extracted hold at FF -6.2 ps (1 endpoint), eco 7 Vt swaps to +9.1 ps; route stage 11,181 s; clock trunk rule 0, padding 0, M7 0"
+brc_top_signoff_12,brc_top,1a24113,signoff,16.4,0.0,9.1,0,0,6801.8,47588,"SIGNOFF PASS recorded; release run 3, second make signoff on the same folder (the first invocation's top sign-off was killed by the out-of-memory killer); hold at FF +10.1 func, +9.1 shift; clock slew 51.8 ps at TT; port-register skew 24.2 ps, register skew 173.4 ps, insertion 685.6 ps; IR 1.30/1.32% (sums 1.75/1.81%); mutants 30/30 and 20/20; signoff run --release on the same database SIGNOFF PASS, 29 passed"

@@ -1,19 +1,19 @@
 name,figure,value
 brc_top,bench_latency_cycles,10
 brc_top,bench_lookups_per_cycle,1
-brc_top,cell_area_um2,6787.92
+brc_top,cell_area_um2,6801.8
 brc_top,core_area_um2,256801
 brc_top,die_area_um2,259200
 brc_top,excepted_endpoints,7189
 brc_top,exceptions,20
-brc_top,hold_slack_ns,0.008112
+brc_top,hold_slack_ns,0.009083
 brc_top,max_delays_ns,10.952
 brc_top,period_ns,0.952
-brc_top,power_mw,359.502
-brc_top,setup_slack_ns,0.01555
+brc_top,power_mw,359.508
+brc_top,setup_slack_ns,0.016351
 brc_top,synth_cells,27618
 brc_top,timed_endpoints,26378
-brc_top,wire_length_um,990177
+brc_top,wire_length_um,990392
 brc_way,bench_latency_cycles,10
 brc_way,bench_lookups_per_cycle,1
 brc_way,cell_area_um2,3440.31

@@ -8,60 +8,106 @@ downstream forwarding table and installed into an 8-way skewed-associative table
 of 4,096 entries without stopping lookups. It is built on ASAP7 at 1.05 GHz as
 eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
 
-![Routed top with the eight way partitions and its clock trunks routed by the flow (brc_top_route_10: clean run 4's top at b7b5bb4)](runs/brc_top_route.png)
+![Routed top with the eight way partitions and its clock trunks routed by the flow (brc_top_route_11: release run 3's top at 1a24113)](runs/brc_top_route.png)
 
-**Both levels give SIGNOFF PASS from one clean run.** Clean run 4 (`make
-signoff` of main at b7b5bb4 on a fresh clone, with build/ linked to an empty
-folder, runs/brc_clean_run_4.rst) rebuilt the partition and the top to GDS,
-ECOs included, and ran sign-off and the project's checks. The partition
-gives SIGNOFF PASS (brc_way_signoff_15) and the top gives SIGNOFF PASS
-(brc_top_signoff_11), with the clock trunk, padding and M7 rule counts at 0
-at both levels, scan shift through every chain, the four-state run, the
-targets (SLVT share, IR-drop sum), scan exceptions and flat timing passing.
-The flow changes that closed the top's last two classes, clock slew at TT on
-a register leaf and hold at FF, are in 3fa7ecc; b7b5bb4 fixed an access
-point rule that had stopped the run's first start.
+**Release 1.1 is signed off.** Release run 3 (`make signoff` of
+1a2411323c0cdf71e5a1342a48c52ba16f297f08 on a fresh clone, with build/
+linked to an empty folder, runs/brc_release_3.rst) rebuilt the partition and
+the top to GDS, ECOs included, and ran sign-off and the project's checks.
+The partition gives SIGNOFF PASS (brc_way_signoff_16) and the top gives
+SIGNOFF PASS (brc_top_signoff_12), with the clock trunk, padding and M7 rule
+counts at 0 at both levels, scan shift through every chain, the four-state
+run, the targets (SLVT share, utilisation, IR-drop sum), scan exceptions and
+flat timing passing, and `signoff run --release` gives SIGNOFF PASS at both
+levels. One thing about the run needs saying: its first `make signoff`
+ended with 12 passed and 2 failed, because the top's sign-off step was
+killed by the kernel's out-of-memory killer while a `--release` run of the
+top ran beside it; `make signoff` was then run again on the same build
+folder, which kept every stage by its content stamps, and ended with 14
+passed, 0 failed (record, section "The top's sign-off step").
 
 ## Targets and results
 
-Every routed figure is from clean run 4 at b7b5bb4 (brc_way_eco_10 and
-brc_way_signoff_15, brc_top_route_10 and brc_top_signoff_11). Slack is at SS
-for setup and FF for hold unless stated, in the sign-off SDCs, on extracted
-parasitics.
+Every routed figure is from release run 3 at 1a24113 (brc_way_eco_11 and
+brc_way_signoff_16, brc_top_route_11 and brc_top_signoff_12), the run of
+release 1.1. Slack is at SS for setup and FF for hold unless stated, in the
+sign-off SDCs, on extracted parasitics.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 1 lookup per cycle | 1.000 | bench `test=workload`, brc_top_signoff_11, b7b5bb4 |
-| latency | at most 12 cycles | 10 | bench `test=workload`, brc_top_signoff_11, b7b5bb4 |
-| way setup, placed (ideal clocks) | within 5% of 952 ps | +43.5 ps | brc_way_place_1, c9092f1 |
-| top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 |
-| way setup / hold, routed | 0 / 0 | +10.3 ps / +9.8 ps, func and shift | brc_way_signoff_15, b7b5bb4 |
-| top setup / hold, routed | 0 / 0 | +15.5 ps / +8.3 ps func, +8.1 ps shift | brc_top_signoff_11, b7b5bb4 |
-| way port-register skew | 47.6 ps | 37.2 ps | brc_way_signoff_15 |
-| top port-register skew | 47.6 ps | 25.1 ps | brc_top_signoff_11 |
-| clock slew | 60 ps at TT | way 35.4 ps, top 51.9 ps | brc_way_signoff_15, brc_top_signoff_11 |
-| placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 |
-| routed cells, all levels | | 8 x 26,655 + 47,452 = 260,692 | brc_way_signoff_15, brc_top_signoff_11 |
-| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_15, brc_top_signoff_11 (goals) |
-| SLVT share | at most 35% | 0.36% way, 0.47% top | `make check-targets-way` and `-top`, clean run 4 |
-| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1, brc_way_signoff_15 |
-| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_10, brc_top_route_10 |
-| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_15, brc_top_signoff_11 |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | 0, 0, 0 at both levels | `make rules-count`, clean run 4 |
-| static IR drop, way | 1% | 0.45% VDD, 0.49% VSS | brc_way_signoff_15 |
-| static IR drop, top | 2% | 1.30% VDD, 1.32% VSS | brc_top_signoff_11 |
-| static IR drop, both levels | 3% | VDD 1.75%, VSS 1.81% | `make check-targets-top`, clean run 4 |
-| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_15 |
-| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_11 |
-| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 99.1 / 96.9% | brc_way_signoff_15, brc_top_signoff_11 |
-| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top`, clean run 4 |
-| four-state run after reset | no unknown control output | pass | `make fourstate`, clean run 4 |
-| whole sign-off, both levels | SIGNOFF PASS | PASS at both levels | brc_way_signoff_15, brc_top_signoff_11 |
-| flat timing | 0 | setup +10.3 ps at SS, hold +8.1 ps at FF (func and shift) | `make flat-timing`, clean run 4 |
-| CI time, clean clone, empty HOME | 20 min | 484 s at v1.0, 498 s at 2d8ff35, 582 s at 5f5e280 (idle machine); 888 s (26e6510) and 819 s (6fdad01) on 7 cores beside a flow or sign-off run | runs/ci_clean_clone_1.rst |
+| throughput | 1 lookup per cycle | 1.000 | bench `test=workload`, brc_top_signoff_12, 1a24113 |
+| latency | at most 12 cycles | 10 | bench `test=workload`, brc_top_signoff_12, 1a24113 |
+| way setup, placed (ideal clocks) | within 5% of 952 ps | +43.5 ps | brc_way_place_1, c9092f1 (an earlier run; not measured by release run 3) |
+| top setup, placed (ideal clocks) | within 5% of 952 ps | +30.8 ps on registers | brc_top_place_2, 1170122 (an earlier run; not measured by release run 3) |
+| way setup / hold, routed | 0 / 0 | +10.3 ps / +9.8 ps, func and shift | brc_way_signoff_16, 1a24113 |
+| top setup / hold, routed | 0 / 0 | +16.4 ps / +10.1 ps func, +9.1 ps shift | brc_top_signoff_12, 1a24113 |
+| way port-register skew | 47.6 ps | 37.2 ps | brc_way_signoff_16, 1a24113 |
+| top port-register skew | 47.6 ps | 24.2 ps | brc_top_signoff_12, 1a24113 |
+| clock slew | 60 ps at TT | way 35.4 ps, top 51.8 ps | brc_way_signoff_16, brc_top_signoff_12, 1a24113 |
+| placed cells, all levels | about 187,000 | 8 x 22,335 + 33,478 = 212,158 | brc_way_place_1, brc_top_route_1 (earlier runs) |
+| routed cells, all levels | | 8 x 26,655 + 47,588 = 260,828 | brc_way_signoff_16, brc_top_signoff_12, 1a24113 |
+| die area | brc_way 21,917 um2, brc_top 259,200 um2 | 21,917 and 259,200 um2 | brc_way_signoff_16, brc_top_signoff_12 (goals), 1a24113 |
+| SLVT share | at most 35% | 0.36% way, 0.46% top | `make check-targets-way` and `-top`, release run 3, 1a24113 |
+| partition utilisation | 53% at start | 52.9% synthesised, 56.1% routed (with taps) | brc_way_place_1 (earlier run), brc_way_signoff_16 |
+| router violations, antenna | 0 | 0, 0 at both levels | brc_way_eco_11, brc_top_route_11, 1a24113 |
+| DRC and LVS (sign-off) | pass | pass at both levels | brc_way_signoff_16, brc_top_signoff_12, 1a24113 |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 0, 0, 0 at both levels | `make rules-count`, release run 3, 1a24113 |
+| static IR drop, way | 1% | 0.45% VDD, 0.49% VSS | brc_way_signoff_16, 1a24113 |
+| static IR drop, top | 2% | 1.30% VDD, 1.32% VSS | brc_top_signoff_12, 1a24113 |
+| static IR drop, both levels | 3% | VDD 1.75%, VSS 1.81% | `make check-targets-top`, release run 3, 1a24113 |
+| mutants, way | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | brc_way_signoff_16, 1a24113 |
+| mutants, top | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | brc_top_signoff_12, 1a24113 |
+| coverage, lines / branches | 90% / 90% | way 100 / 92.3%, top 99.1 / 96.9% | brc_way_signoff_16, brc_top_signoff_12, 1a24113 |
+| scan shift, every chain | pass | way 8 of 8 (3,029 stages), top 9 of 9 (30,979 stages), with the multicycle windows held | `make scan-shift-way`, `scan-shift-top`, release run 3, 1a24113 |
+| four-state run after reset | no unknown control output | pass | `make fourstate`, release run 3, 1a24113 |
+| whole sign-off, both levels | SIGNOFF PASS | PASS at both levels | brc_way_signoff_16, brc_top_signoff_12, 1a24113 |
+| release bars, both levels | SIGNOFF PASS | PASS at both levels (28 passed in the partition, 29 at the top) | `signoff run --release`, release run 3's databases, 1a24113 |
+| flat timing | 0 | setup +10.3 ps at SS, hold +10.1 ps (func) and +9.1 ps (shift) at FF | `make flat-timing`, release run 3, 1a24113 |
+| CI time, clean clone, empty HOME | 20 min | 994 s at 1a24113 on 7 cores beside the release run's partition build; 582 s at 5f5e280 on the idle machine | runs/ci_clean_clone_1.rst |
 
 Figures that rest on the SRAM's typical-only timing view or on the
 partitions' Liberty views are estimates.
+
+## Release 1.1
+
+Release 1.1 is built from commit
+**1a2411323c0cdf71e5a1342a48c52ba16f297f08** (1a24113 on main) by release
+run 3 (runs/brc_release_3.rst): one `make signoff` on a fresh clone of that
+commit with build/ linked to an empty folder, at the pinned thread counts.
+Its second invocation on the same folder, which rebuilt nothing, ended with
+`14 passed, 0 failed` and SIGNOFF PASS at both levels (brc_way_signoff_16,
+brc_top_signoff_12); the first lost its top sign-off step to the
+out-of-memory killer (Open items). `signoff run --release` on that
+run's databases gives SIGNOFF PASS at both levels (28 passed in the
+partition, 29 at the top), with the clock trunk, padding and M7 rule
+counts at 0, 0, 0 at both levels. Release 1.1 is signed off. The annotated
+tag `v1.1` marks the commit in the working repository; a clone of main may
+not carry tags, so the commit is named here in full.
+
+To rebuild it:
+
+    git checkout 1a2411323c0cdf71e5a1342a48c52ba16f297f08
+    mkdir -p /var/cache/brc-build && ln -sfn /var/cache/brc-build build   # any empty folder
+    make signoff     # 5 to 6 hours on 15 cores: both levels to GDS, sign-off and the project's checks
+    make handoff     # the hand-off views of both levels, read back
+
+The hand-off lands in build/brc_way/handoff and build/brc_top/handoff. For
+each level it holds the GDS (each SRAM is a placed reference to an empty
+cell, since the kit has no SRAM layout), the LEF abstract, Liberty at SS, TT
+and FF (each corner written in a session of its own), the Verilog netlist,
+SPEF at the slow and fast corners, a standalone SDC for `func` and `shift`
+(generated by flow/handoff/write_sdc.tcl, with the port budgets as numbers
+and their clock reference), and the rules folder with the three rule
+counters, their generator and rule files and the counts taken on the final
+database. doc/integration.rst lists them and gives what chip integration
+needs, with figures from release run 3. The read-back is recorded in
+runs/handoff_readback_3.rst: read back at the top with the partition's
+views, the timing matches the top's sign-off within 0.0012 ps at every
+endpoint.
+
+The commits after 1a24113 on main change documents and records only (the
+README, doc/, runs/); no flow, constraint, RTL or sign-off configuration
+file differs from the release commit.
 
 ## Release 1.0
 
@@ -98,7 +144,7 @@ integration notes were replaced by release 1.1's.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD with OpenROAD-flow-scripts (ASAP7 platform), Yosys, Verilator, Icarus
-Verilog, Python 3, Xvfb for the layout pictures and, for `make model` only,
+Verilog, Python 3, Xvfb and ImageMagick's `convert` for the layout pictures and, for `make model` only,
 rumur (Debian package `rumur`).
 
 ## Commands
@@ -133,15 +179,15 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
-- Top hold at FF passes with +8.1 ps (brc_top_signoff_11), but only after
-  the eco's 31 Vt swaps: the flow lost 20.3 ps from the end of the global
-  route stage (+14.2 ps) to extraction (-6.1 ps on 4 endpoints). Hold repair
-  on the global routes to 35 ps took 4,928 s of the top's 12,664 s build,
-  and the legalisation after it cost about 21 ps of the 35. A second hold
-  round after that legalisation (flow/brc_top/route_hold.tcl, 19197c1) was
-  tried only in a session of its own (+11.7 to +27.5 ps on the global
-  routes, 89 s) and has not been through a full run; with it the 35 ps
-  margin could likely come down.
+- Top hold at FF passes with +9.1 ps (shift; +10.1 ps in func) (brc_top_signoff_12), but only
+  after the eco's 7 Vt swaps: release run 3 lost 33.4 ps from the end of the
+  global route stage (+27.2 ps, after the second hold round of 19197c1) to
+  extraction (-6.2 ps on 1 endpoint). Hold repair on the global routes to
+  35 ps took 5,410 s of the top's 13,964 s build. The second hold round
+  raised hold on the global routes by 13 ps, but the extracted hold before
+  the eco stayed where it was in clean run 4 (-6.2 against -6.1 ps); what it
+  gained was fewer endpoints under 0 (1 against 4) and fewer eco swaps (7
+  against 31). The margin is unchanged at 35 ps (runs/brc_release_3.rst).
 - The trunk planner does not keep a non-default rule's spacing (0.064 um on
   M6 and M7 for the top's root nets). On clean run 2's top database this gave
   2 trunk-route violations; in clean runs 3 and 4 the trunks routed alone
@@ -158,12 +204,14 @@ global route database and on two bad copies of it, outside CI).
   run 3, 1,054,451 um in clean run 4), as on clean run 2's.
 - The top's register arrivals spread over 219 ps at SS (601 to 820 ps) in
   clean run 2, over 172 ps (607 to 779 ps) in brc_top_route_8 and over 177 ps
-  (611 to 789 ps) in clean run 4 (brc_top_signoff_11), from the
+  (611 to 789 ps) in clean run 4 and 173 ps (609 to 783 ps) in release run 3
+(brc_top_route_11's final report), from the
   gated collect branches that the balance step leaves late. It costs hold
   buffers at the top (7,390 HB cells in clean run 1) and is recorded in
   runs/brc_clean_run_1.rst.
-- The bench took 47.9 s at the partition and 51.2 s at the top in clean run
-  4, beside the other level's build or checks (clean run 2: 47.4 and 58.3 s), and 43.9 and 38.8 s alone in release run 2.
+- The bench took 43.5 s at the partition in release run 3, beside the top's
+  build, and 48.0 s at the top (clean run 4: 47.9 and 51.2 s; 43.9 and
+  38.8 s alone in release run 2).
   Sign-off notes gatesim and mutants as slow above 40 s.
 - Two RTL observations from the collision review stand unchanged: the
   installer's skip path cannot be reached from the ports, so SKIPPED stays 0,
@@ -177,7 +225,15 @@ global route database and on two bad copies of it, outside CI).
   the project's own proof. That proof is now `make check-scan-exceptions-way`
   and `-top` (doc/specification.rst, timing budgets), which pass on clean
   run 2's netlists. Sign-off itself still prints the note.
-- `signoff run --release` has not been run on clean run 4's databases. It
-  passed on clean run 2's databases at both levels
-  (29 passed in the partition, 30 at the top). Its bars do not cover the
-  project's own rule counts, which `make signoff` checks.
+- `signoff run --release` passes at both levels on release run 3's databases
+  (28 passed in the partition, 29 at the top). Its bars do not cover
+  the project's own rule counts, which `make signoff` checks. The lock item
+  reads N/A in a clone that has no ../shared/lock beside it; `signoff lock`
+  in the working repository gave LOCK PASS (0 of 2 locked files missing or
+  changed) on 2026-12-26.
+- Release run 3's first `make signoff` lost its top sign-off step to the
+  out-of-memory killer, after the top's `--release` run had been started
+  beside it (runs/brc_release_3.rst). `make signoff` was run again on
+  the same build folder. No stage was rebuilt, so the run's databases are
+  those of the single build from an empty folder, but the 14 steps that
+  passed together come from the second invocation.
