@@ -70,3 +70,8 @@ build used 8 threads on the machine (14:13 to 14:30 UTC)::
 The top's function checks set the time again. The figure is below the
 20-minute aim only with 7 cores to itself; on the idle machine the same
 command took 582 s at 5f5e280.
+
+After the release records landed, the command passed in 559 s on a fresh
+clone of main at d3d1697 (documents and records only after 1a24113) with an
+empty HOME, on the otherwise idle machine; the top's function checks set
+the time (559 s), then the partition's (485 s).

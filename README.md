@@ -63,7 +63,7 @@ sign-off SDCs, on extracted parasitics.
 | whole sign-off, both levels | SIGNOFF PASS | PASS at both levels | brc_way_signoff_16, brc_top_signoff_12, 1a24113 |
 | release bars, both levels | SIGNOFF PASS | PASS at both levels (28 passed in the partition, 29 at the top) | `signoff run --release`, release run 3's databases, 1a24113 |
 | flat timing | 0 | setup +10.3 ps at SS, hold +10.1 ps (func) and +9.1 ps (shift) at FF | `make flat-timing`, release run 3, 1a24113 |
-| CI time, clean clone, empty HOME | 20 min | 994 s at 1a24113 on 7 cores beside the release run's partition build; 582 s at 5f5e280 on the idle machine | runs/ci_clean_clone_1.rst |
+| CI time, clean clone, empty HOME | 20 min | 994 s at 1a24113 on 7 cores beside the release run's partition build; 559 s at d3d1697 and 582 s at 5f5e280 on the idle machine | runs/ci_clean_clone_1.rst |
 
 Figures that rest on the SRAM's typical-only timing view or on the
 partitions' Liberty views are estimates.
@@ -122,7 +122,8 @@ its full hash was not written down. Clean run 2 at
 67bb8dbef5b19ce49d43c8f736184c7b0ad20055, which is on main, rebuilt release
 1.0's final databases at both levels byte for byte
 (runs/brc_clean_run_2.rst): `git checkout 67bb8dbef5b19ce49d43c8f736184c7b0ad20055`,
-then `make signoff` and `make handoff`, gives them again. Its hand-off
+then `make signoff` and `make handoff`, should give them again, as it did in
+clean run 2 (not repeated since). Its hand-off
 read-back is in runs/handoff_readback_2.rst, and the figures of its
 integration notes were replaced by release 1.1's.
 
