@@ -1,10 +1,12 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-.PHONY: all test ci model test-model bench lint signoff-check signoff-early \
+.PHONY: all test ci model test-model bench lint signoff-check signoff-early signoff-variant \
         way-place top-place signoff handoff clean
 
 all: test
+
+include flow/period.mk
 
 # FRONT END
 test-model:
@@ -32,6 +34,15 @@ test ci:
 signoff:
 	bash scripts/signoff_all.sh
 
+# The same databases judged at another core period, in a folder of its own:
+# make signoff-variant SIGNOFF_PERIOD=952 gives the mission grade. The two top
+# sign-offs of this machine's memory never run together, so the levels run in
+# turn.
+SIGNOFF_PERIOD ?= 952
+signoff-variant:
+	signoff run signoff/brc_way.toml -D period=$(SIGNOFF_PERIOD) --record -j 3
+	signoff run signoff/brc_top.toml -D period=$(SIGNOFF_PERIOD) --record -j 11
+
 # Hand-off views of both levels: build/brc_way/handoff and build/brc_top/handoff,
 # then their standalone SDCs, the partition's GDS, the rule counters with their
 # reports and the read-back checks
@@ -46,3 +57,4 @@ handoff: way-views top-views handoff-sdc handoff-gds handoff-rules handoff-check
 -include scripts/checks.mk
 -include scripts/scan.mk
 -include scripts/flat/flat.mk
+-include flow/census.mk

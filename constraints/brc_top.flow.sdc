@@ -2,7 +2,8 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-set clk_period 952
+# The core period comes from the flow or the sign-off mode (BRC_CLK_PERIOD_PS).
+set clk_period $::env(BRC_CLK_PERIOD_PS)
 set pclk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
@@ -49,10 +50,10 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Scan ports (south)
 # They carry data only while the chains shift with both clocks at 10 ns, so
-# their paths get ten cycles of the 952 ps clock here (9,520 ps). The tester
-# keeps 40% of the shift period at each port, as in the shift SDC, which
-# leaves these paths 5,520 ps here against 6,000 ps there, so the flow is
-# never the kinder of the two. The multicycles hold for both modes that this
+# their paths get ten cycles of the core clock here. The tester keeps 40% of
+# the shift period at each port, as in the shift SDC, which leaves these
+# paths ten core periods less 4,000 ps here (4,320 ps at 832 ps) against
+# 6,000 ps there, so the flow is never the kinder of the two. The multicycles hold for both modes that this
 # file stands for. With scan_en at 0 (func SDC) a scan flop's SE pin selects
 # D, so scan_in reaches no register's Q and scan_out only follows QN of the
 # chain's last flop, which no functional path reads. The scan shift

@@ -2,7 +2,8 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-set clk_period 952
+# The core period comes from the flow or the sign-off mode (BRC_CLK_PERIOD_PS).
+set clk_period $::env(BRC_CLK_PERIOD_PS)
 set pclk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
@@ -55,9 +56,9 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # the chains end in u_way7, 400 um from the south edge.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {$clk_period / 2}] $core_scan_in
+set_input_delay {*}$core -max [expr {int(ceil($clk_period / 2.0))}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 190 $core_scan_out
+set_output_delay {*}$core -max [expr {int(ceil(0.2 * $clk_period))}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max [expr {$pclk_period / 2}] [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]

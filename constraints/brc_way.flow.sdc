@@ -2,7 +2,8 @@
 set_units -time ps -capacitance fF
 
 # CLOCK
-set clk_period 952
+# The core period comes from the flow or the sign-off mode (BRC_CLK_PERIOD_PS).
+set clk_period $::env(BRC_CLK_PERIOD_PS)
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -19,12 +20,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # SPINE CROSSINGS
-# The top owns 60% of the period on each crossing, so 571 ps here.
+# The top owns 60% of the period on each crossing, rounded up to 1 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 571 [all_inputs -no_clocks]
+set top_share [expr {int(ceil(0.6 * $clk_period))}]
+set_input_delay {*}$outside -max $top_share [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 571 [all_outputs]
+set_output_delay {*}$outside -max $top_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # ON-CHIP VARIATION

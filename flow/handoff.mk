@@ -6,7 +6,7 @@
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 HANDOFF_SCRIPTS = $(HANDOFF_ROOT)/flow/handoff
 HANDOFF_WORK ?= $(HANDOFF_ROOT)/build/handoff_check
-HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/brc_top
+HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/brc_top-$(BRC_CLK_PERIOD_PS)
 HANDOFF_AFTER ?= way-views top-views
 HANDOFF_TOLERANCE_PS = 0.5
 HANDOFF_MODES = func shift

@@ -18,8 +18,8 @@ test-fourstate:
 # levels' signoff runs in their default folders.
 WAY_TARGETS_ODB ?= $(CHECKS_ROOT)/build/brc_way/results/asap7/brc_way/eco/6_final.odb
 TOP_TARGETS_ODB ?= $(CHECKS_ROOT)/build/brc_top/results/asap7/brc_top/eco/6_final.odb
-WAY_SIGNOFF_RUN ?= $(CHECKS_ROOT)/build/signoff/brc_way
-TOP_SIGNOFF_RUN ?= $(CHECKS_ROOT)/build/signoff/brc_top
+WAY_SIGNOFF_RUN ?= $(CHECKS_ROOT)/build/signoff/brc_way-$(BRC_CLK_PERIOD_PS)
+TOP_SIGNOFF_RUN ?= $(CHECKS_ROOT)/build/signoff/brc_top-$(BRC_CLK_PERIOD_PS)
 # Partitions start at 53%. Placement, the tree and repair may add five points,
 # as the floorplan check allows.
 UTILISATION_LIMIT ?= 58

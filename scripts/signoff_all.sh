@@ -2,6 +2,7 @@
 # Rebuilds both levels to GDS and runs sign-off and the project's own checks.
 set -u
 cd "$(dirname "$0")/.."
+: "${BRC_CLK_PERIOD_PS:?the core period comes from flow/period.mk through make}"
 # The flows repeat exactly only at their own thread counts.
 way_threads=8
 top_threads=12
@@ -31,7 +32,7 @@ step() {
 # record item holds the documents.
 signoff_level() {
   local level=$1 jobs=$2
-  signoff run "signoff/$level.toml" --record -j "$jobs" | tee "build/signoff_all/$level.verdict"
+  signoff run "signoff/$level.toml" -D period="$BRC_CLK_PERIOD_PS" --record -j "$jobs" | tee "build/signoff_all/$level.verdict"
   grep -q "^SIGNOFF PASS" "build/signoff_all/$level.verdict"
 }
 

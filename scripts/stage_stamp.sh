@@ -16,7 +16,9 @@ case $action in
     shift
     # The digest is taken before the stage runs, so that an edit made while it
     # runs is not recorded as built.
-    digest=$(sha256sum -- "$@" | sha256sum | cut -d' ' -f1)
+    # The core period reaches the SDCs from the environment, so it is part of
+    # the digest too.
+    digest=$( (sha256sum -- "$@"; echo "BRC_CLK_PERIOD_PS ${BRC_CLK_PERIOD_PS:?}") | sha256sum | cut -d' ' -f1)
     missing=0
     for output in "${outputs[@]}"; do
       [ -e "$output" ] || missing=1

@@ -1,6 +1,12 @@
 include = "signoff/brc_top.limits.toml"
-design = "designs/brc_top.json"
+# Each core period is a variant with its own out folder and record rows, and
+# reads the partition's run of the same period.
+name = "brc_top-$period"
+design = "designs/brc_top-$period.json"
 patience = 4
+
+[vars]
+period = "832"
 
 [files]
 synth = "build/brc_top/results/asap7/brc_top/base/1_2_yosys.v"
@@ -10,6 +16,7 @@ gds = "build/brc_top/results/asap7/brc_top/eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/brc_top.func.sdc"]
+vars = { BRC_CLK_PERIOD_PS = "$period" }
 
 [[mode]]
 name = "shift"
@@ -23,6 +30,7 @@ name = "brc_way"
 lef = "build/brc_way/handoff/brc_way.lef"
 gds = "build/brc_way/results/asap7/brc_way/eco/6_final.gds"
 lib = { slow = "build/brc_way/handoff/brc_way_slow.lib", typical = "build/brc_way/handoff/brc_way_typical.lib", fast = "build/brc_way/handoff/brc_way_fast.lib" }
+report = "build/signoff/brc_way-$period/report.json"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -72,14 +80,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.476]
+input_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.190]
+output_pct = [0, 20]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

@@ -1,5 +1,11 @@
 include = "signoff/brc_way.limits.toml"
-design = "designs/brc_way.json"
+# Each core period is a variant with its own out folder and record rows:
+# main's grade by default, the mission grade with -D period=952.
+name = "brc_way-$period"
+design = "designs/brc_way-$period.json"
+
+[vars]
+period = "832"
 
 [files]
 synth = "build/brc_way/results/asap7/brc_way/base/1_2_yosys.v"
@@ -9,6 +15,7 @@ gds = "build/brc_way/results/asap7/brc_way/eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/brc_way.func.sdc"]
+vars = { BRC_CLK_PERIOD_PS = "$period" }
 
 [[mode]]
 name = "shift"
@@ -27,8 +34,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.571]
-output_ns = [0.0, 0.571]
+input_pct = [0, 60]
+output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 

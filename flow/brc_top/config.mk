@@ -20,6 +20,8 @@ WAY_VIEWS = $(wildcard $(WAY_LEF) $(WAY_SLOW_LIB) $(WAY_FAST_LIB))
 include $(TOP_FLOW)/rtl.mk
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(TOP_ROOT)/constraints/brc_top.flow.sdc
+# The SDC takes the core period from the environment, so ABC is given it here.
+export ABC_CLOCK_PERIOD_IN_PS = $(BRC_CLK_PERIOD_PS)
 
 ifeq ($(words $(WAY_VIEWS)),3)
 export VERILOG_FILES = $(addprefix $(TOP_ROOT)/,$(filter-out rtl/brc_way.sv,$(TOP_RTL)))

@@ -39,6 +39,8 @@ include $(WAY_FLOW)/rtl.mk
 export VERILOG_FILES = $(addprefix $(WAY_ROOT)/,$(WAY_RTL))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(WAY_ROOT)/constraints/brc_way.flow.sdc
+# The SDC takes the core period from the environment, so ABC is given it here.
+export ABC_CLOCK_PERIOD_IN_PS = $(BRC_CLK_PERIOD_PS)
 
 # The stock full-adder map and ABC's own pre-mapping give slow ripple chains.
 export ADDER_MAP_FILE :=

@@ -154,6 +154,14 @@ foreach line $text {
     lappend reference_names $name
     continue
   }
+  # A value that the sign-off mode takes from the environment, such as the
+  # core period, is written as the number of this hand-off.
+  while {[regexp {\$::env\((\w+)\)} $line whole name]} {
+    if {![info exists ::env($name)]} {
+      error "$source_sdc:$number reads $name from the environment, which is not set"
+    }
+    set line [string map [list $whole $::env($name)] $line]
+  }
   if {[dict exists $budgets $number]} {
     lappend kept {*}[rewrite $line [dict get $budgets $number] $reference_names]
     continue

@@ -3,8 +3,8 @@
 # netlists and parasitics that each level's sign-off run extracted.
 set -u
 cd "$(dirname "$0")/../.."
-top_run=${FLAT_TOP_RUN:-build/signoff/brc_top}
-way_run=${FLAT_WAY_RUN:-build/signoff/brc_way}
+top_run=${FLAT_TOP_RUN:-build/signoff/brc_top-${BRC_CLK_PERIOD_PS:?}}
+way_run=${FLAT_WAY_RUN:-build/signoff/brc_way-${BRC_CLK_PERIOD_PS:?}}
 out=${FLAT_OUT:-build/flat}
 libs_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 mkdir -p "$out"

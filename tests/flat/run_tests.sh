@@ -4,10 +4,10 @@
 # sign-off did not record or that the flat netlist does not reproduce.
 set -u
 cd "$(dirname "$0")/../.."
-top_run=build/signoff/brc_top
+top_run=build/signoff/brc_top-${BRC_CLK_PERIOD_PS:?}
 work=${FLAT_TEST_OUT:-build/flat_test}
 rm -rf "$work"
-mkdir -p "$work/way/layout" "$work/way/parasitics" "$work/constraints"
+mkdir -p "$work/way/layout" "$work/way/parasitics"
 misses=0
 
 # The run must fail, and one of its FAIL lines must match the pattern.
@@ -26,17 +26,14 @@ expect_fail() {
 }
 
 # A partition run without its parasitics.
-cp build/signoff/brc_way/layout/final.v "$work/way/layout/final.v" || exit 1
+cp build/signoff/brc_way-$BRC_CLK_PERIOD_PS/layout/final.v "$work/way/layout/final.v" || exit 1
 expect_fail no_partition_spef "FLAT_WAY_SPEF: .* is missing" \
   env FLAT_WAY_RUN="$work/way" FLAT_OUT="$work/no_spef" bash scripts/flat/run.sh
 
 # The top's SDC with the core clock at 400 ps.
-for mode in func shift; do
-  sed -e 's/^set clk_period 952$/set clk_period 400/' constraints/brc_top.$mode.sdc >"$work/constraints/brc_top.$mode.sdc"
-done
-grep -q "set clk_period 400" "$work/constraints/brc_top.func.sdc" || { echo "miss: could not tighten the clock"; exit 1; }
 expect_fail fast_clock "setup wns -[0-9]" \
-  env FLAT_SDC_DIR="$work/constraints" FLAT_OUT="$work/fast_clock" bash scripts/flat/run.sh
+  env BRC_CLK_PERIOD_PS=400 FLAT_TOP_RUN="$top_run" FLAT_WAY_RUN="build/signoff/brc_way-$BRC_CLK_PERIOD_PS" \
+  FLAT_OUT="$work/fast_clock" bash scripts/flat/run.sh
 
 # A top run without its timing record.
 mkdir -p "$work/top"

@@ -1,0 +1,1 @@
+brc_way.json
