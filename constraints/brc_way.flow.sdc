@@ -29,6 +29,14 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $top_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# SRAM CLOCK PLAN
+# Before the tree the SRAM clock pins carry the lateness that the tree step
+# builds for them (flow/brc_way/cts.mk), so that placement times the address
+# and read paths as they will be. The built tree replaces it.
+if {![info exists ::clock_tree_built]} {
+  set_clock_latency $::env(WAY_SRAM_CLOCK_PLACED_LATENCY) [get_pins u_bank*u_ram/clk]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

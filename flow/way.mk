@@ -23,8 +23,8 @@ WAY_FLOORPLAN_INPUTS = build/brc_way/stamps/synth \
                          macros.tcl pdn.tcl) \
                        $(patsubst $(WAY_ROOT)/%,%,$(wildcard $(WAY_ROOT)/flow/common/scan_swap.tcl))
 WAY_PLACE_INPUTS = build/brc_way/stamps/floorplan \
-                   $(addprefix flow/brc_way/,place.mk padding.tcl place_post.tcl) \
-                   $(addprefix scripts/rules/,generate_rules.py rules_common.py) \
+                   $(addprefix flow/brc_way/,place.mk padding.tcl place_post.tcl cts.mk) \
+                   flow/common/vt_plan.tcl $(addprefix scripts/rules/,generate_rules.py rules_common.py) \
                    $(patsubst $(WAY_ROOT)/%,%,$(wildcard $(WAY_ROOT)/flow/common/scan_stitch.tcl))
 WAY_CTS_INPUTS = build/brc_way/stamps/place \
                  $(addprefix flow/brc_way/,cts.mk cts_pre.tcl cts_post.tcl cts_sram_clock.tcl geometry.tcl) \

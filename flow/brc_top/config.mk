@@ -99,6 +99,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_report.tcl
 
 export PLACE_DENSITY = 0.40
 
+# VT PLAN
+# At 832 ps the miss queue's merge compare and the link's valid output miss
+# in LVT at placement. Cells on paths under the margin take SLVT after
+# detailed placement (flow/common/vt_plan.tcl). The margin is the routing
+# gate's +15 ps with 15 ps for the tree.
+export VT_PLAN_MARGIN = 30
+export VT_PLAN_FUNC_PORTS = scan_en test_mode
+export VT_PLAN_LIMIT = 20
+
 include $(TOP_FLOW)/cts.mk
 include $(TOP_FLOW)/route.mk
 include $(TOP_FLOW)/final.mk

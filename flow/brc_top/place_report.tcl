@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] .. common vt_plan.tcl]
 
 # PLACED TIMING AT SS
 # Setup at the slow scene with the SDC's derates, the partitions timed by

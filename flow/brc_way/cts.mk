@@ -21,11 +21,16 @@ export WAY_SETUP_SLACK_MARGIN = 25
 
 # SRAM CLOCKS
 # Wanted advance of the SRAM clock over the mean register arrival at FF, in
-# ps. It covers the SRAMs' 50 ps hold on their shortest input paths and is
-# paid for at SS by the cycle 4 address path. Routing adds about 7 ps to the
-# advance that the tree estimate gives. At 25 the SRAM inputs kept 32 ps of
-# hold at FF and the address path missed by 0.8 ps at SS.
-export WAY_SRAM_CLOCK_ADVANCE = 15
+# ps; a negative advance clocks the SRAMs late. At 952 ps a target of 15 gave
+# 21 to 29 ps at FF and 46 to 54 ps at SS, with 34 ps of SRAM input hold
+# left at FF. At 832 ps the cycle 4 address path binds and the read path
+# keeps over 200 ps, so the SRAMs are clocked late. The stages before the
+# tree give the SRAM clock pins the lateness at SS that the target was
+# expected to build. WAY_SRAM_CLOCK_EXTRA puts more buffers in series in the
+# branch.
+export WAY_SRAM_CLOCK_ADVANCE = -18
+export WAY_SRAM_CLOCK_EXTRA = 0
+export WAY_SRAM_CLOCK_PLACED_LATENCY = 20
 
 # CLOCK RULE
 export WAY_CLOCK_LAYERS_TCL = $(WAY_ROOT)/build/rules/brc_way/clock_layers.tcl

@@ -5,6 +5,13 @@ source [file join [file dirname [info script]] padding.tcl]
 # rather than the platform's average of 51 ohm/um.
 set_wire_rc -clock -layer M5
 
+# SRAM CLOCK PLAN
+# The lateness that the stages before the tree give the SRAM clock pins
+# (constraints/brc_way.flow.sdc) comes with the placed SDC. With propagated
+# clocks a pin latency would stand in for the built branch, so it is removed
+# before the tree.
+unset_clock_latency [get_pins u_bank*u_ram/clk]
+
 # SRAM CLOCK PINS
 # The SRAMs leave the clock net while the tree is built and are hung on it
 # again afterwards (cts_sram_clock.tcl), from a tap ahead of the registers.

@@ -2,7 +2,8 @@
 # The SRAM clock pins sit at the top of each pair's channel, about 85 um from
 # the logic. Three buffer levels carry the clock there from a trunk net of the
 # register tree: a driver beside the tap, one buffer at the top of the centre
-# channel, and one buffer per SRAM pair at the top of its own channel. The tap
+# channel (with WAY_SRAM_CLOCK_EXTRA more in series there), and one buffer per
+# SRAM pair at the top of its own channel. The tap
 # is the trunk net that puts the SRAMs closest to the wanted advance over the
 # mean register arrival at FF, where hold is tightest.
 source [file join [file dirname [info script]] geometry.tcl]
@@ -101,8 +102,20 @@ set trunk_net [::way::new_net sram_clknet_trunk]
 [$tap_buffer findITerm Y] connect $trunk_net
 [$trunk_buffer findITerm A] connect $trunk_net
 
+# Extra buffers in series after the trunk buffer let the SRAMs be clocked
+# later than the latest tap of the register tree allows.
+set driver $trunk_buffer
+for {set stage 0} {$stage < $::env(WAY_SRAM_CLOCK_EXTRA)} {incr stage} {
+  set delay_buffer [::way::new_buffer sram_clkbuf_delay$stage $trunk_cell $centre_x \
+    [expr {$buffer_y - 4.0 - 2.0 * $stage}]]
+  set delay_net [::way::new_net sram_clknet_delay$stage]
+  [$driver findITerm Y] connect $delay_net
+  [$delay_buffer findITerm A] connect $delay_net
+  set driver $delay_buffer
+}
+
 set pair_net [::way::new_net sram_clknet_pairs]
-[$trunk_buffer findITerm Y] connect $pair_net
+[$driver findITerm Y] connect $pair_net
 dict for {position xs} $pair_x {
   set x [expr {[tcl::mathop::+ {*}$xs] / 2.0}]
   set pair_buffer [::way::new_buffer sram_clkbuf_pos$position $pair_cell $x $buffer_y]

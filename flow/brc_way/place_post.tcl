@@ -3,6 +3,8 @@
 # global_connect, which the flow itself runs only at the end.
 global_connect
 
+source [file join [file dirname [info script]] .. common vt_plan.tcl]
+
 # PLACED TIMING AT SS
 # Setup at the slow scene with the SDC's derates and uncertainty. The flow's
 # SDC leaves scan_en and test_mode free, so the quasi-static test_mode (reset
