@@ -604,3 +604,90 @@ reset.
        this review found it.
      - Bench `+test=collisions`, case C33 (the clean keys of the other seven ways
        must survive the install).
+
+Speed grade at 1.2 GHz
+----------------------
+
+The plan for the 832 ps grade was checked by reading and by runs of the locked
+bench on release 1.1's RTL at 833 and 832 ps, before the flow changed. Rows G1
+to G7 answer it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 833 ps the bench fails C13 on unchanged RTL ("the present key first
+       missed at edge 16800, but the flush write was taken at the core at edge
+       16820 or 16821"). The bench drives `clk` with a half period rounded to
+       1 ps, so the clock runs at 834 ps while the bench predicts the core edge
+       of an APB access from 833 ps.
+     - high
+     - The grade's period is 832 ps, an even number of picoseconds. The bench is
+       locked, so the drift at odd periods stays a weakness of the bench and is
+       listed in the README's open items.
+     - `signoff run --only design,bench` at 832 ps (brc_top-832): 16 of 16
+       items pass, `FIGURE latency_cycles` 10. CI runs the bench at 832 ps on
+       every landing.
+   * - G2
+     - The bench checks every result at exactly T+10 and the reset and install
+       edges at the ports, so a register added to the lookup path fails it,
+       although the plan had held two spare latency cycles for such fixes.
+     - high
+     - The latency stays at 10 cycles and every port cycle count stays. Stages
+       are fixed within the ten cycles, by the Vt plan, the SRAM clock and
+       placement.
+     - Locked bench at 832 ps; latency figure 10 in every sign-off run of the
+       grade.
+   * - G3
+     - The cycle 4 address path is the partition's worst path at 952 ps (-20.5
+       ps before the eco in brc_way_route_5) while the read path keeps about
+       +376 ps. Clocking the SRAMs ahead of the registers, as the plan had it,
+       takes that time from the address path.
+     - medium
+     - The SRAMs are clocked late at 832 ps, which gives the address path time
+       and takes it from the read path, at the cost of the SRAMs' 50 ps input
+       hold. The specification's cycle 4 and 5 rows follow the runs.
+     - Census record runs/brc_832_census_1.rst: SRAM clock arrival and SRAM
+       input hold at FF before and after the tree's repair.
+   * - G4
+     - A 952 ps sign-off of the same databases under the same name would share
+       the out folder, the record rows and the pending rows with the 832 ps
+       run, and the top's levels check would read an open partition run.
+     - medium
+     - Each sign-off configuration is a variant of its period (`name =
+       "brc_way-$period"`, `-D period=952`), with its own design file, out
+       folder and rows in runs/signoff.csv. The top names the partition run of
+       its own period under `report`. Pending rows of the grade name
+       brc_way-832 and brc_top-832 only.
+     - `make signoff-variant SIGNOFF_PERIOD=952` and `make signoff` on one
+       build.
+   * - G5
+     - A routing gate of 5% of the period allows -42 ps at placement, while the
+       eco only swaps Vt (best gain 31.8 ps) and release 1.1 lost 33 ps in the
+       partition and 14 ps at the top from placement to sign-off.
+     - medium
+     - Route only with placed setup at SS (ideal clocks) of at least +35 ps in
+       the partition and +15 ps at the top, and setup after the tree on
+       global-route parasitics still at or above 0.
+     - Census and post-tree timing in each run record of the grade.
+   * - G6
+     - A complete release run took about 5.8 hours at 952 ps. With
+       `--release`, the hand-off and a second top sign-off it exceeds a
+       six-hour landing.
+     - medium
+     - `make signoff` runs in one session and the rest in the next, on the kept
+       build folder. The 952 ps variant runs only while 832 ps is open.
+     - Release run record of the grade, with its step times.
+   * - G7
+     - Two top sign-offs at once exhausted the machine's 48 GB in release run 3,
+       and the kernel ended one of them.
+     - medium
+     - Top sign-off runs never overlap: `make signoff-variant` runs the levels
+       in turn, and a top variant starts only after `make signoff` has ended.
+     - Release run record of the grade.

@@ -7,6 +7,11 @@ Springwood-BRC is delivered to the chip as one hard block, `brc_top`, of 720 by
 power only. The chip places one copy per pipe, 16 in all. The behaviour at every
 port and register is given in the interface note (doc/interface.rst).
 
+Main now builds the 1.2 GHz grade (`clk` at 832 ps), with the same outline,
+pins and port budgets. Release 1.2 is not cut yet. Until it is, every figure in
+these notes is release 1.1's at 952 ps (release run 3 at 1a24113), and the
+hand-off that a build of main writes carries 832 ps in its SDCs.
+
 Edges and pins
 --------------
 

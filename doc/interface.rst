@@ -19,7 +19,7 @@ Clocks and resets
 =========  =======  ====================================================================
 port       dir      description
 =========  =======  ====================================================================
-clk        in       core clock, 952 ps (1.05 GHz) in mode func
+clk        in       core clock, 832 ps (1.2 GHz) in mode func, 952 ps (1.05 GHz) in the mission grade
 rst_n      in       core reset, active low, asynchronous to clk at the pin
 pclk       in       APB clock, 10 ns, asynchronous to clk
 presetn    in       APB reset, active low, asynchronous to pclk at the pin

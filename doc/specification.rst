@@ -4,7 +4,7 @@ Springwood-BRC specification
 Springwood-BRC is the BIER bitstring-to-replication-group cache of one switch
 pipe. It maps a 272-bit key {SD, SI, BitString} to the 64-bit neighbor mask that
 the native replicator needs. The table is 8-way skewed-associative with 512
-entries per way. A lookup can arrive in every cycle at 1.05 GHz (952 ps) and its
+entries per way. A lookup can arrive in every cycle at 1.2 GHz (832 ps) and its
 result leaves 10 cycles later. A miss marks the packet for recirculation and
 queues its key. The resolver then builds the key's mask from the downstream
 forwarding table, and the installer writes it into the table in cycles that carry
@@ -17,6 +17,16 @@ We close the block on ASAP7 in two levels:
   from six `fakeram_256x128` SRAMs, corrects it and compares the full key.
 - `brc_top`, which holds the west-edge ingress, the spine registers, the way
   merge, the miss queue, resolver and installer, and the APB register file.
+
+The block is built for two speed grades of the same design. Main's flow closes
+`clk` at 832 ps (1.2 GHz), the product's faster bin. The mission grade of 952 ps
+(1.05 GHz) is the same databases signed off at the longer period. Only `clk`
+moves between them: `pclk` and the scan shift clock stay at 100 MHz, and every
+cycle count at the ports is the same. The period is one make variable
+(`BRC_CLK_PERIOD_PS` in flow/period.mk), from which the SDCs, the flow's clock,
+the design files and the partition's port budgets follow. It is an even number
+of picoseconds, because the bench drives `clk` with a half period rounded to
+1 ps.
 
 `NUM_WAYS` in the top's package sets the way count. We plan 8 ways (4,096
 entries) and accept 6 (3,072 entries) if trial synthesis runs large. The port and
@@ -433,7 +443,7 @@ trial floorplan checks this figure.
 Along the spine, no cycle carries more than about 356 um of wire (west input
 registers to the centre, merge to the east output registers). The crossings to the
 outer columns' far pins add up to half the spine's height, about 400 um at the
-estimate, inside the top's 571 ps share.
+estimate, inside the top's 500 ps share.
 
 Pins
 ~~~~
@@ -457,10 +467,14 @@ top's registers are balanced to the partitions' internal insertion delay, so tha
 the registers on both sides of every crossing share one mean arrival. `pclk`
 serves only the APB slave at the spine centre.
 
-In each way the SRAMs are clocked about 60 ps at the fast corner ahead of the
-registers around them. Their 50 ps hold is then met without buffer chains on the
-828 SRAM inputs of a way (6 x 138). The address path gives up that time and the
-read path gains it. The first clock-tree run of `brc_way` sets the figure.
+In each way the SRAMs hang on a branch of their own from a trunk net of the
+register tree, chosen for a wanted SRAM clock advance over the mean register
+arrival at FF. At 952 ps the SRAMs were clocked 21 to 29 ps ahead at FF (46 to
+54 ps at SS), which met their 50 ps input hold without buffer chains on the 828
+SRAM inputs of a way (6 x 138) and took that time from the address path. At
+832 ps they are clocked late, within 8 ps of the mean arrival at FF and SS in
+the first run (brc_way_route_6), which leaves the SRAM inputs 1.5 ps of hold at
+FF before repair.
 
 Clock gates are ASAP7 ICG cells behind `brc_icg`, with their test enable on
 `scan_en`. They cover the valid and age groups and the pipeline's wide registers
@@ -481,40 +495,55 @@ Timing budgets
 --------------
 
 Setup is judged at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, hold at SS
-and FF with 8 ps. A register-to-register stage has 952 - 30 = 922 ps, or 922 /
-1.05 = 878 ps of nominal delay, clock-to-output and setup included. An LVT scan
-flop takes about 110 ps of that at SS (estimate), which leaves about 770 ps of
+and FF with 8 ps. A register-to-register stage has 832 - 30 = 802 ps, or 802 /
+1.05 = 764 ps of nominal delay, clock-to-output and setup included. An LVT scan
+flop takes about 110 ps of that at SS (estimate), which leaves about 654 ps of
 logic and wire. Buffered wire on M4 and M6 costs about 50 ps per 100 um at SS
 (estimate from the kit's layer RC). The `fakeram_256x128` model has a typical
 view only, so its 218 ps clock-to-output carries a 10% derate, 240 ps, and every
-SRAM figure below is an estimate.
+SRAM figure below is an estimate. The placed column is the worst func path of
+the cycle at SS with ideal clocks, from the census of the 832 ps placements
+with the Vt plan (runs/brc_832_census_1.rst, brc_way_place_3 and
+brc_top_place_4).
 
-======  ==============================================  ==========  ================================
-cycle   path                                            budget, ps  note
-======  ==============================================  ==========  ================================
-1       `lkup_` pin to input register                   542         input delay 380 ps
-2       input register, 356 um of spine, op mux,        878         buffered wire about 180 ps
-        distribution register                                       (estimate)
-3       distribution register to partition pin          571         top's 60% of the crossing
-3       partition pin to input register                 351         partition's own side
-4       hash to index register and SRAM address         878         less the SRAM clock advance and
-                                                                    50 ps SRAM setup
-5       SRAM read, bank mux, syndromes                  878         plus the SRAM clock advance, less
-                                                                    240 ps SRAM (estimate)
-6       correction, 272-bit compare, flags              878
-7       age and valid update, output register           878
-8       output register to partition pin                351         partition's own side
-8       partition pin to collect register               571         top's 60% of the crossing
-9       way merge                                       878
-10      merge register, 356 um of spine, output         878         buffered wire about 180 ps
-        register                                                    (estimate)
-out     output register to `res_` pin                   492         output delay 430 ps
-======  ==============================================  ==========  ================================
+======  ==============================================  ==========  ==========  ================================
+cycle   path                                            budget, ps  placed, ps  note
+======  ==============================================  ==========  ==========  ================================
+1       `lkup_` pin to input register                   422         +303.0      input delay 380 ps
+2       input register, 356 um of spine, op mux,        764         +124.6      buffered wire about 180 ps
+        distribution register                                                   (estimate)
+3       distribution register to partition pin          500         +52.6       top's 60% of the crossing
+3       partition pin to input register                 302         +200.5      partition's own side
+4       hash to SRAM address and chip enables           764         +31.7       with the SRAM clock aligned at
+                                                                                SS; SRAM setup included
+4       hash to index register                          764         +124.4
+5       SRAM read, bank mux, syndromes                  764         +249.7      less 240 ps SRAM (estimate)
+5       bank select to syndromes                        764         +176.5
+5       valid and age read                              764         +53.3
+6       correction, 272-bit compare, flags              764         +64.0
+7       age and valid update, output register           764         +201.3
+8       output register to partition pin                302         +120.6      partition's own side
+8       partition pin to collect register               500         +344.3      top's 60% of the crossing
+9       way merge                                       764         +104.5
+miss    queue, resolver and installer               764         +31.2       queue head to installer key
+10      merge register, 356 um of spine, output         764         +431.2      buffered wire about 180 ps
+        register                                                                (estimate)
+out     output register to `res_` pin                   372         +150.7      output delay 430 ps
+======  ==============================================  ==========  ==========  ================================
 
 In an earlier form of the pipeline, cycle 4 held the hash and the 512-entry valid
-and age read (998 ps) and cycle 6 held correction, compare and the valid and age
-write-back (1,028 ps). Both were well over 878 ps (review findings R9 and R10),
-so the index register and the cycle-7 update stage were added.
+and age read (998 ps at 952 ps) and cycle 6 held correction, compare and the
+valid and age write-back (1,028 ps). Both were well over the 878 ps of that
+grade (review findings R9 and R10), so the index register and the cycle-7
+update stage were added.
+
+At 952 ps the SRAMs were clocked ahead of the registers, and the cycle 4
+address path was the partition's worst path. At 832 ps that path is over its
+budget in LVT while the read path keeps more than 200 ps, so the lever runs the
+other way: the SRAMs are clocked at or after the mean register arrival, which
+gives the address path time, takes it from the read path, and costs SRAM input
+hold at FF (review finding G3). The Vt plan then puts the cells of the paths
+under 50 ps of slack in SLVT after placement.
 
 Port budgets count from the mean clock arrival at the block's registers, as
 sign-off measures them. Inputs have a minimum delay of 0 from the same reference.
@@ -522,17 +551,19 @@ sign-off measures them. Inputs have a minimum delay of 0 from the same reference
 ==============  =====  ============  ===========  =====================
 ports           clock  outside, ps   block's, ps  nominal after OCV, ps
 ==============  =====  ============  ===========  =====================
-`lkup_` in      clk    380           542          516
-`res_` out      clk    430           492          469
-`ft_` in, out   clk    475           447          426
+`lkup_` in      clk    380           422          402
+`res_` out      clk    430           372          354
+`ft_` in, out   clk    475           327          311
 `apb_` in, out  pclk   4,000         5,970        5,686
 ==============  =====  ============  ===========  =====================
 
 A partition's own port budgets give the top 60% of the period on each crossing,
-0.6 x 952 = 571 ps of input and output delay on `req_` and `rsp_`. The partition
-keeps 952 - 571 - 30 = 351 ps for the register next to each pin. The top's side
-covers a register, up to about 400 um of buffered wire (about 280 ps with the
-register, estimate) and the partition's pin.
+0.6 x 832 rounded up, 500 ps of input and output delay on `req_` and `rsp_`.
+The partition keeps 832 - 500 - 30 = 302 ps for the register next to each pin.
+The top's side covers a register, up to about 400 um of buffered wire (about
+280 ps with the register, estimate) and the partition's pin. The mission grade
+keeps the same absolute budgets at the ports of the top, and 572 ps on the
+crossings.
 Flat timing across both levels decides.
 
 Vt use starts with LVT (flops and clock buffers) and adds SLVT only where timing

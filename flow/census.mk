@@ -2,7 +2,8 @@
 # Worst setup paths at SS per pipeline cycle of one database, with ideal
 # clocks before the tree (make census-way CENSUS_STAGE=3_place). After the
 # tree, CENSUS_PROPAGATED=1 times the built clocks, and CENSUS_GLOBAL_ROUTE=1
-# routes the database globally first. Tables land in build/census.
+# routes the database globally first, or CENSUS_SPEF names the extracted
+# parasitics of a routed one. Tables land in build/census.
 CENSUS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CENSUS_STAGE ?= 3_place
 CENSUS_VARIANT ?= base
@@ -11,7 +12,7 @@ CENSUS_DIR = $(CENSUS_ROOT)/build/census
 CENSUS_NAME = $(CENSUS_STAGE)$(if $(CENSUS_GLOBAL_ROUTE),_grt)
 CENSUS_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=2 run RUN_SCRIPT=$(CENSUS_ROOT)/flow/common/census.tcl \
               CENSUS_PATHS=$(CENSUS_PATHS) $(if $(CENSUS_PROPAGATED),CENSUS_PROPAGATED=1) \
-              $(if $(CENSUS_GLOBAL_ROUTE),CENSUS_GLOBAL_ROUTE=1)
+              $(if $(CENSUS_GLOBAL_ROUTE),CENSUS_GLOBAL_ROUTE=1) $(if $(CENSUS_SPEF),CENSUS_SPEF=$(CENSUS_SPEF))
 
 .PHONY: census-way census-top
 

@@ -56,3 +56,8 @@ brc_way_eco_11,brc_way,1a24113,views,10.3,0.0,9.8,0,0,3440.3,26655,"release run 
 brc_way_signoff_16,brc_way,1a24113,signoff,10.3,0.0,9.8,0,0,3440.3,26655,"SIGNOFF PASS recorded; release run 3; every figure as brc_way_signoff_15 apart from the bench time (43.5 s); signoff run --release on the same database SIGNOFF PASS, 28 passed; scan shift, targets and scan exceptions pass"
 brc_top_route_11,brc_top,1a24113,views,16.4,0.0,9.1,0,0,6801.8,47588,"release run 3 from an empty build folder at 12 threads, with the second hold round (19197c1); first global route 0 overflow; hold repair to 35 ps, 5,261 endpoints, 278 buffers in 5,410 s; second round 134 endpoints, 28 buffers, 148 s; +27.2 ps at FF and -1.1 ps setup at SS at the end of the stage (clean run 4: +14.2 and +3.7); detailed route 0 violations; extracted hold at FF -6.2 ps (1 endpoint), eco 7 Vt swaps to +9.1 ps; route stage 11,181 s; clock trunk rule 0, padding 0, M7 0"
 brc_top_signoff_12,brc_top,1a24113,signoff,16.4,0.0,9.1,0,0,6801.8,47588,"SIGNOFF PASS recorded; release run 3, second make signoff on the same folder (the first invocation's top sign-off was killed by the out-of-memory killer); hold at FF +10.1 func, +9.1 shift; clock slew 51.8 ps at TT; port-register skew 24.2 ps, register skew 173.4 ps, insertion 685.6 ps; IR 1.30/1.32% (sums 1.75/1.81%); mutants 30/30 and 20/20; signoff run --release on the same database SIGNOFF PASS, 29 passed"
+brc_way_place_2,brc_way,5fb46d2,place,-21.3,-82.1,-10.1,,,3099.1,22561,"832 ps census with release 1.1's RTL and flow, the period alone changed; func mode at SS with ideal clocks; all LVT; worst cycle 4 hash to SRAM address; hold at FF before repair; runs/brc_832_census_1.rst"
+brc_top_place_3,brc_top,5fb46d2,place,-46.1,-414.7,,,,4931.3,34094,"832 ps census with release 1.1's RTL and flow, on brc_way_place_2's placed views; worst func path the miss queue's key compare; TNS from the flow SDC; runs/brc_832_census_1.rst"
+brc_way_place_3,brc_way,4f9155b,place,51.7,0.0,-10.2,,,3093.0,22515,"attempt 1: Vt plan after placement (47 SLVT cells) and the SRAM clock planned late; the flow report's +51.7 ps rests on a modeled 20 ps of SRAM lateness that the tree did not build, the census without it reads +31.7 ps (gate +35 ps); flow files as at 4f9155b before the branch's extra-buffer option"
+brc_top_place_4,brc_top,4f9155b,place,31.2,,,,,4925.5,34078,"attempt 1 on brc_way_place_3's placed views: Vt plan (33 SLVT cells); census worst the miss queue head to the installer key; gate +15 ps met"
+brc_way_route_6,brc_way,4f9155b,views,10.9,0.0,10.3,0,0,3467.2,26839,"attempt 1 through the eco at 8 threads; tree: SRAM advance -8 to -1 ps at FF, SRAM input hold at FF 1.5 ps before repair; setup +23.7 ps after the tree's repair, +6.6 ps on the global routes; detailed route 0 violations; extracted +7.2 ps, eco 2 Vt swaps to +10.9 ps; SRAMs 14 to 17 ps early at SS once routed; 413 SLVT cells (1.5%); clock trunk 0, padding 0, M7 0; scan shift passes"

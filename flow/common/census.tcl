@@ -37,7 +37,7 @@ set rules(brc_way) {
 }
 set rules(brc_top) {
   "scan data into SI pins"                   *                            {*/SI}
-  "1 lkup_ pins to input registers"          PORT                         {u_ingress/*}
+  "1 lookup pins to input registers"         PORT                         {u_ingress/*}
   "link inputs"                              PORT                         {u_miss/*}
   "2 input registers to distribution"        {u_ingress/*}                *
   "3 distribution to partition pins"         {u_issue/*}                  {u_way*}
@@ -48,7 +48,7 @@ set rules(brc_top) {
   "10 merge register to output registers"    {u_merge/c9_*}               *
   "9 way merge"                              {u_merge/*}                  *
   "9 delay line to merge and queue"          {u_delay/*}                  *
-  "out output registers to res_ pins"        {u_egress/*}                 PORT
+  "out output registers to result pins"      {u_egress/*}                 PORT
   "link outputs"                             {u_miss/*}                   PORT
   "miss queue, resolver and installer"       {u_miss/*}                   *
   "register file and APB"                    {u_regfile/*}                *
