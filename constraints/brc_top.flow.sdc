@@ -101,14 +101,15 @@ set_multicycle_path -hold 9 -to $way_scan_in
 # every register directly, at the shift clock, so that path gets ten cycles.
 # The scan shift simulation asserts that rst_n, while test_mode is 1, changes
 # no later than ten clk cycles before a rising edge. In func test_mode is 0,
-# so the bypass mux passes only the synchroniser.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# so the bypass mux passes only the synchroniser. Both count from the pin, as
+# in the func SDC, because the tester and the chip's reset change the pin.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_multicycle_path -setup 10 -from [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] \
   -to [get_pins u_core_reset_sync/u_sync/meta*/D]
 set_false_path -hold -from [get_ports rst_n]
 
-set_input_delay {*}$apb 0 [get_ports presetn]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

@@ -93,12 +93,16 @@ set_false_path -to [get_pins -of_objects [get_cells u_way*] -filter "name=~scan_
 # rst_n and presetn are asserted asynchronously and reach only the first flop
 # of their synchronisers here. Each is bounded by one period of its clock,
 # and has no hold check because the synchroniser resolves the late edge.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# The bound counts from the pin: an input delay on the mean register arrival
+# would add the tree's insertion delay (about 700 ps at SS) to a path that
+# -ignore_clock_latency should leave alone, and at 832 ps that left the
+# synchroniser's input about 100 ps.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is bounded by one pclk period into its synchroniser, without hold.
-set_input_delay {*}$apb 0 [get_ports presetn]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

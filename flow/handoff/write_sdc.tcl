@@ -163,6 +163,12 @@ foreach line $text {
     set line [string map [list $whole $::env($name)] $line]
   }
   if {[dict exists $budgets $number]} {
+    # A delay that names its clock at the pin, without the sign-off helper's
+    # reference, stands in the standalone SDC as written.
+    if {![lindex [dict get $budgets $number] 4] && ![regexp {\{\*\}\$} $line]} {
+      lappend kept $line
+      continue
+    }
     lappend kept {*}[rewrite $line [dict get $budgets $number] $reference_names]
     continue
   }
