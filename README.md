@@ -5,28 +5,54 @@ Springwood-BRC is the BIER bitstring-to-replication-group cache of one pipe of a
 and, ten cycles later, returns the 64-bit neighbor mask on a hit or flags the
 packet for recirculation on a miss. Misses are resolved bit by bit against the
 downstream forwarding table and installed into an 8-way skewed-associative table
-of 4,096 entries without stopping lookups. It is built on ASAP7 at 1.05 GHz as
-eight hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`).
+of 4,096 entries without stopping lookups. It is built on ASAP7 as eight
+hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`), in
+two speed grades of one design: 1.05 GHz (952 ps, release 1.1) and 1.2 GHz
+(832 ps), which main now builds.
 
-![Routed top with the eight way partitions and its clock trunks routed by the flow (brc_top_route_11: release run 3's top at 1a24113)](runs/brc_top_route.png)
+![Routed way partition at 832 ps, with its six SRAMs along the far edge (brc_way_route_6)](runs/brc_way_route.png)
 
-**Release 1.1 is signed off.** Release run 3 (`make signoff` of
-1a2411323c0cdf71e5a1342a48c52ba16f297f08 on a fresh clone, with build/
-linked to an empty folder, runs/brc_release_3.rst) rebuilt the partition and
-the top to GDS, ECOs included, and ran sign-off and the project's checks.
-The partition gives SIGNOFF PASS (brc_way_signoff_16) and the top gives
-SIGNOFF PASS (brc_top_signoff_12), with the clock trunk, padding and M7 rule
-counts at 0 at both levels, scan shift through every chain, the four-state
-run, the targets (SLVT share, utilisation, IR-drop sum), scan exceptions and
-flat timing passing, and `signoff run --release` gives SIGNOFF PASS at both
-levels. One thing about the run needs saying: its first `make signoff`
-ended with 12 passed and 2 failed, because the top's sign-off step was
-killed by the kernel's out-of-memory killer while a `--release` run of the
-top ran beside it; `make signoff` was then run again on the same build
-folder, which kept every stage by its content stamps, and ended with 14
-passed, 0 failed (record, section "The top's sign-off step").
+**Release 1.1 (952 ps) is signed off** at 1a24113 (section Release 1.1).
+**The 1.2 GHz grade is open.** Main's flow closes the partition at 832 ps:
+brc_way_route_6, a trial build of main's partition flow, gives SIGNOFF PASS
+as brc_way-832 (brc_way_signoff_17) with setup +10.9 ps at SS and hold
++10.1 ps at FF. The top at 832 ps is placed (+29.3 ps, brc_top_place_5) but
+not yet routed. No clean `make signoff` of main has run at 832 ps, so main's
+own databases are not yet signed off at either period, and release 1.2 is
+not cut. signoff/pending lists what stays open.
 
-## Targets and results
+## Targets and results at 832 ps (main)
+
+The period is `BRC_CLK_PERIOD_PS` in flow/period.mk. Figures are from the
+trial build of the partition (brc_way_route_6, flow of 4f9155b), its
+sign-off run brc_way_signoff_17 (`signoff run signoff/brc_way.toml`,
+brc_way-832) and the top's 832 ps placements; none is from a clean
+`make signoff`. Slack is at SS for setup and FF for hold, on extracted
+parasitics unless stated.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput, latency | 1 lookup per cycle, at most 12 cycles | 1.000, 10 | bench at 832 ps, brc_way_signoff_17 |
+| way setup, placed (ideal clocks) | +35 ps to route | +31.7 ps in the census (+51.7 ps with the modeled SRAM lateness) | brc_way_place_3 |
+| top setup, placed (ideal clocks) | +15 ps to route | +29.3 ps | brc_top_place_5 |
+| way setup / hold, routed | 0 / 0 | +10.9 ps / +10.1 ps, func and shift | brc_way_signoff_17 |
+| top setup / hold, routed | 0 / 0 | not routed yet | |
+| way port-register skew | 41.6 ps | 25.9 ps | brc_way_signoff_17 |
+| way clock slew | 60 ps at TT | 45.4 ps | brc_way_signoff_17 |
+| way SLVT share | at most 35% | 1.5% (413 cells) | brc_way_route_6 |
+| static IR drop, way | 1% | 0.44% | brc_way_signoff_17 |
+| way rule counts (trunk, padding, M7) | 0, 0, 0 | 0, 0, 0 | `make rules-count`, brc_way_route_6 |
+| way scan shift | pass | 8 of 8 chains, 3,029 stages | `make scan-shift-way`, brc_way_route_6 |
+| way power at TT | none | 45.5 mW (release 1.1: 42.2 mW), leakage 0.82 mW | brc_way_signoff_17 |
+| way whole sign-off | SIGNOFF PASS | PASS, 27 passed | brc_way_signoff_17 |
+| top whole sign-off, release bars, flat timing | SIGNOFF PASS, 0 | not run at 832 ps | |
+
+The limit files keep the 952 ps period, which is the longest allowed; the
+port budgets are absolute, so a sign-off at 832 ps with the same budgets is
+also one under them. Figures that rest on the SRAM's typical-only timing
+view or on the partitions' Liberty views are estimates.
+
+## Release 1.1 targets and results (952 ps)
 
 Every routed figure is from release run 3 at 1a24113 (brc_way_eco_11 and
 brc_way_signoff_16, brc_top_route_11 and brc_top_signoff_12), the run of
@@ -105,9 +131,9 @@ runs/handoff_readback_3.rst: read back at the top with the partition's
 views, the timing matches the top's sign-off within 0.0012 ps at every
 endpoint.
 
-The commits after 1a24113 on main change documents and records only (the
-README, doc/, runs/); no flow, constraint, RTL or sign-off configuration
-file differs from the release commit.
+Main has moved on since: from 5fb46d2 its flow, constraints and sign-off
+configurations build the 832 ps grade, so release 1.1's databases come from
+its own commit only. The RTL and the bench are unchanged.
 
 ## Release 1.0
 
@@ -149,6 +175,22 @@ Verilog, Python 3, Xvfb and ImageMagick's `convert` for the layout pictures and,
 rumur (Debian package `rumur`).
 
 ## Commands
+
+The core period is one make variable, `BRC_CLK_PERIOD_PS` (flow/period.mk,
+832 on main). The SDCs read it from the environment, the stage stamps include
+it, and `make ... BRC_CLK_PERIOD_PS=952` builds the mission grade. Each
+sign-off configuration is a variant of its period, named `brc_way-832` and
+`brc_top-832` by default, with `-D period=952` for the mission grade, so each
+variant has its own folder under build/signoff and its own rows in
+runs/signoff.csv, and the top reads the partition run of its own period.
+`make signoff-variant SIGNOFF_PERIOD=952` signs off the built databases at
+952 ps, the two levels in turn. The design file of each period is
+designs/NAME-PERIOD.json: NAME-832.json links to the hand-kept NAME.json,
+and NAME-952.json is written by `scripts/design_period.py NAME 952`.
+`make census-way` and `make census-top` write the worst setup paths per
+pipeline cycle of a database to build/census (`CENSUS_STAGE`,
+`CENSUS_PROPAGATED`, `CENSUS_GLOBAL_ROUTE` and `CENSUS_SPEF` choose the
+database and its parasitics).
 
 The test command is `make test` (what CI runs through `.ci/run`). It runs, side
 by side, the model tests with the rule and floorplan check tests, `signoff run
