@@ -61,3 +61,6 @@ brc_top_place_3,brc_top,5fb46d2,place,-46.1,-414.7,,,,4931.3,34094,"832 ps censu
 brc_way_place_3,brc_way,4f9155b,place,51.7,0.0,-10.2,,,3093.0,22515,"attempt 1: Vt plan after placement (47 SLVT cells) and the SRAM clock planned late; the flow report's +51.7 ps rests on a modeled 20 ps of SRAM lateness that the tree did not build, the census without it reads +31.7 ps (gate +35 ps); flow files as at 4f9155b before the branch's extra-buffer option"
 brc_top_place_4,brc_top,4f9155b,place,31.2,,,,,4925.5,34078,"attempt 1 on brc_way_place_3's placed views: Vt plan (33 SLVT cells); census worst the miss queue head to the installer key; gate +15 ps met"
 brc_way_route_6,brc_way,4f9155b,views,10.9,0.0,10.3,0,0,3467.2,26839,"attempt 1 through the eco at 8 threads; tree: SRAM advance -8 to -1 ps at FF, SRAM input hold at FF 1.5 ps before repair; setup +23.7 ps after the tree's repair, +6.6 ps on the global routes; detailed route 0 violations; extracted +7.2 ps, eco 2 Vt swaps to +10.9 ps; SRAMs 14 to 17 ps early at SS once routed; 413 SLVT cells (1.5%); clock trunk 0, padding 0, M7 0; scan shift passes"
+brc_way_signoff_17,brc_way,4f9155b,signoff,10.9,0.0,10.1,0,0,3467.2,26839,"SIGNOFF PASS as brc_way-832 (27 passed) on brc_way_route_6's databases, a trial build, not a clean make signoff; port-register skew 25.9 ps, clock slew 45.4 ps at TT, IR 0.44%; power at TT 45.5 mW (leakage 0.82 mW); mutants 29/30 and 19/20; coverage 100/92.3%; equivalence passes with the notes of release run 3"
+brc_way_signoff_18,brc_way,4f9155b,signoff,89.5,0.0,10.1,0,0,3467.2,26839,"SIGNOFF PASS as brc_way-952 (27 passed), the mission grade's variant on the same databases as brc_way_signoff_17; power at TT 42.2 mW"
+brc_top_place_5,brc_top,4f9155b,place,29.3,,,,,4855.9,33199,"832 ps on brc_way_route_6's hand-off views, 12 threads, trial folder; Vt plan 96 SLVT cells, func -129.8 to +29.3 ps; census worst the miss queue's key compare; gate +15 ps met; runs/brc_832_top_1.rst"

@@ -24,13 +24,19 @@ export WAY_SETUP_SLACK_MARGIN = 25
 # ps; a negative advance clocks the SRAMs late. At 952 ps a target of 15 gave
 # 21 to 29 ps at FF and 46 to 54 ps at SS, with 34 ps of SRAM input hold
 # left at FF. At 832 ps the cycle 4 address path binds and the read path
-# keeps over 200 ps, so the SRAMs are clocked late. The stages before the
-# tree give the SRAM clock pins the lateness at SS that the target was
-# expected to build. WAY_SRAM_CLOCK_EXTRA puts more buffers in series in the
-# branch.
+# keeps over 200 ps, so the SRAMs are clocked late. A target of -18 gave -8
+# to -1 ps at FF and -4 to +4 ps at SS on the tree (brc_way_route_6), the
+# latest that the trunk taps reach. WAY_SRAM_CLOCK_EXTRA puts more buffers in
+# series in the branch.
 export WAY_SRAM_CLOCK_ADVANCE = -18
 export WAY_SRAM_CLOCK_EXTRA = 0
-export WAY_SRAM_CLOCK_PLACED_LATENCY = 20
+
+# The stages before the tree give the SRAM clock pins the lateness at SS that
+# the tree builds, so that placement and the Vt plan time the address and
+# read paths as they will be. brc_way_route_6 modeled 20 ps, which the tree
+# did not build: its placement read +51.7 ps with the model and +31.7 ps
+# without it. The tree builds about 0 ps.
+export WAY_SRAM_CLOCK_PLACED_LATENCY = 0
 
 # CLOCK RULE
 export WAY_CLOCK_LAYERS_TCL = $(WAY_ROOT)/build/rules/brc_way/clock_layers.tcl

@@ -222,6 +222,31 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
+- **The 1.2 GHz grade is not closed.** The partition closes at 832 ps in a
+  trial build of main's flow (brc_way_route_6, SIGNOFF PASS as brc_way-832 in
+  brc_way_signoff_17). The top at 832 ps reads -30.5 ps of func setup at SS
+  after its tree's repair (brc_top_route_12), on the way merge, the miss
+  queue's key compare and the lookup and link inputs, which carry hold
+  buffers because their capture registers arrive after the budgets'
+  reference; register arrivals spread over 205 ps. On the global routes the
+  stage's repair left only the reset bound, which 70e7504 counts from the pin
+  (runs/brc_832_top_1.rst). No clean `make signoff` of main has run at
+  832 ps, so main's databases are not signed off at either period yet, and
+  release 1.2 is not cut.
+- The bench fails at odd picosecond periods: it drives `clk` with a half
+  period rounded to 1 ps and predicts the core edge of an APB access from the
+  nominal period, so at 833 ps `+test=registers,collisions` fails C13 on
+  release 1.1's RTL. The grade therefore runs at 832 ps. The bench is locked
+  and cannot be mended here (review row G1).
+- The partition's routing gate was read from the flow's placed report
+  (+51.7 ps), which rested on a modeled 20 ps of SRAM lateness at SS that the
+  tree did not build; the census without it reads +31.7 ps, under the +35 ps
+  gate. The partition met timing after routing all the same (+10.9 ps after
+  the eco). The SRAM clock target of -18 ps at FF gave -8 to -1 ps, and
+  routing left the SRAMs 14 to 17 ps early at SS (runs/brc_832_census_1.rst).
+- The 952 ps variant has run on the partition of brc_way_route_6
+  (brc_way_signoff_18), not on a top, so main is not yet shown signed off at
+  the mission clock.
 - Top hold at FF passes with +9.1 ps (shift; +10.1 ps in func) (brc_top_signoff_12), but only
   after the eco's 7 Vt swaps: release run 3 lost 33.4 ps from the end of the
   global route stage (+27.2 ps, after the second hold round of 19197c1) to
@@ -263,7 +288,9 @@ global route database and on two bad copies of it, outside CI).
   test.
 - The partition's equivalence check rests on 20,000 random cycles for 87 of
   its 9,992 compare points (SRAM address inputs), so it is not a full proof
-  there.
+  there. It ran again on the 832 ps netlist (brc_way_signoff_17) and passes
+  with the same report and notes as in release run 3; its coverage is taken
+  to stand as stated, since the report gives no other figure.
 - Sign-off lists the top's two func false paths into scan data as needing
   the project's own proof. That proof is now `make check-scan-exceptions-way`
   and `-top` (doc/specification.rst, timing budgets), which pass on clean
