@@ -503,16 +503,18 @@ logic and wire. Buffered wire on M4 and M6 costs about 50 ps per 100 um at SS
 view only, so its 218 ps clock-to-output carries a 10% derate, 240 ps, and every
 SRAM figure below is an estimate. The placed column is the worst func path of
 the cycle at SS with ideal clocks, from the census of the 832 ps placements
-with the Vt plan (runs/brc_832_census_1.rst, brc_way_place_3 and
-brc_top_place_4).
+with the Vt plan (runs/brc_832_census_1.rst, brc_way_place_3; the top's rows
+from brc_top_place_5 on the routed partition's views, runs/brc_832_top_1.rst).
+After the top's tree the way merge, the miss queue's compare and the lookup
+and link inputs fall below 0 (same record).
 
 ======  ==============================================  ==========  ==========  ================================
 cycle   path                                            budget, ps  placed, ps  note
 ======  ==============================================  ==========  ==========  ================================
-1       `lkup_` pin to input register                   422         +303.0      input delay 380 ps
-2       input register, 356 um of spine, op mux,        764         +124.6      buffered wire about 180 ps
+1       `lkup_` pin to input register                   422         +303.3      input delay 380 ps
+2       input register, 356 um of spine, op mux,        764         +111.5      buffered wire about 180 ps
         distribution register                                                   (estimate)
-3       distribution register to partition pin          500         +52.6       top's 60% of the crossing
+3       distribution register to partition pin          500         +126.7      top's 60% of the crossing
 3       partition pin to input register                 302         +200.5      partition's own side
 4       hash to SRAM address and chip enables           764         +31.7       with the SRAM clock aligned at
                                                                                 SS; SRAM setup included
@@ -523,12 +525,12 @@ cycle   path                                            budget, ps  placed, ps  
 6       correction, 272-bit compare, flags              764         +64.0
 7       age and valid update, output register           764         +201.3
 8       output register to partition pin                302         +120.6      partition's own side
-8       partition pin to collect register               500         +344.3      top's 60% of the crossing
-9       way merge                                       764         +104.5
-miss    queue, resolver and installer               764         +31.2       queue head to installer key
-10      merge register, 356 um of spine, output         764         +431.2      buffered wire about 180 ps
+8       partition pin to collect register               500         +360.6      top's 60% of the crossing
+9       way merge                                       764         +53.3 
+miss    queue, resolver and installer               764         +29.3       queued key compare
+10      merge register, 356 um of spine, output         764         +393.2      buffered wire about 180 ps
         register                                                                (estimate)
-out     output register to `res_` pin                   372         +150.7      output delay 430 ps
+out     output register to `res_` pin                   372         +165.2      output delay 430 ps
 ======  ==============================================  ==========  ==========  ================================
 
 In an earlier form of the pipeline, cycle 4 held the hash and the 512-entry valid

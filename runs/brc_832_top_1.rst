@@ -12,6 +12,10 @@ from the pin (70e7504).
 Placed and after the tree
 -------------------------
 
+The placed top is in runs/brc_top_place.png (brc_top_place_5): the spine's
+west input registers, the distribution and collect registers at the centre,
+and the miss path and output registers at the east end.
+
 Placement with the Vt plan (96 cells to SLVT, func setup -129.8 to +29.3 ps)
 passes the +15 ps gate. Worst path per cycle, func at SS, ideal clocks
 (brc_top_place_5):
