@@ -614,7 +614,7 @@ Speed grade at 1.2 GHz
 
 The plan for the 832 ps grade was checked by reading and by runs of the locked
 bench on release 1.1's RTL at 833 and 832 ps, before the flow changed. Rows G1
-to G7 answer it.
+to G7 answer it. G8 was found in the first 832 ps top run.
 
 .. list-table::
    :header-rows: 1
@@ -695,3 +695,16 @@ to G7 answer it.
      - Top sign-off runs never overlap: `make signoff-variant` runs the levels
        in turn, and a top variant starts only after `make signoff` has ended.
      - Release run record of the grade.
+   * - G8
+     - At 832 ps the top's way merge misses once the tree is built (-32.8 ps
+       on `g_collect[1].hit_q` to `c9_mask[59]`, brc_top_route_12): cycle 9
+       holds the lowest-way select, an 8-bit increment on the collect
+       registers, and the 64-bit AND-OR behind it, while cycle 8 into the
+       collect registers keeps +291 ps.
+     - medium
+     - The lowest hitting way is taken from the responses ahead of the collect
+       registers and registered in cycle 8, so cycle 9 holds the AND-OR alone.
+       Every way answers in the same cycle, so the collect groups load
+       together and the result is unchanged at the ports.
+     - Locked bench at 832 ps (16 of 16), mutants and coverage of the top;
+       the top's next census after its tree.

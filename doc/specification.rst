@@ -56,7 +56,8 @@ cycle  edge   where               work
                                   uncorrectable flags registered
 7      T7     way                 age and valid updates from the cycle-6 flags, output
                                   registers next to the partition pins
-8      T8     top, spine centre   collect registers, one result per way
+8      T8     top, spine centre   collect registers, one result per way, with the lowest
+                                  hitting way taken from the responses
 9      T9     top, spine centre   way merge, probe replies to the installer, misses to the
                                   queue
 10     T10    top, east edge      output registers driving `res_`
@@ -205,8 +206,10 @@ installer's op is registered once on its way from the east end.
 Merge
 ~~~~~
 
-A way hits when its entry is valid, correctable and equal to the key. In cycle 9
-the result takes the mask of the lowest hitting way. A lookup goes to `res_` in
+A way hits when its entry is valid, correctable and equal to the key. The
+lowest hitting way is found from the eight responses ahead of the collect
+registers and registered with them in cycle 8, since every way answers in the
+same cycle. In cycle 9 the result takes that way's mask. A lookup goes to `res_` in
 cycle 10 and, on a miss, to the miss queue. A PROBE's reply gives each way's hit,
 valid and age to the installer. A WRITE's return tells the queue that its key is
 installed. LOOKUP results and PROBE replies that saw a corrected or uncorrectable
@@ -527,7 +530,7 @@ cycle   path                                            budget, ps  placed, ps  
 8       output register to partition pin                302         +120.6      partition's own side
 8       partition pin to collect register               500         +360.6      top's 60% of the crossing
 9       way merge                                       764         +53.3 
-miss    queue, resolver and installer               764         +29.3       queued key compare
+miss    queue, resolver and installer                   764         +29.3       queued key compare
 10      merge register, 356 um of spine, output         764         +393.2      buffered wire about 180 ps
         register                                                                (estimate)
 out     output register to `res_` pin                   372         +165.2      output delay 430 ps

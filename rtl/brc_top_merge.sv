@@ -30,14 +30,22 @@ module brc_top_merge
   logic [NUM_WAYS-1:0]       c8_corrected;
   logic [NUM_WAYS-1:0]       c8_uncorrectable;
 
-  logic [NUM_WAYS-1:0]       first_hit;
+  logic [NUM_WAYS-1:0]       rsp_first;
+  logic [NUM_WAYS-1:0]       c8_first;
   logic [MASK_BITS-1:0]      merged_mask;
+
+  // LOWEST HITTING WAY
+  // Taken from the responses ahead of the collect registers, because cycle 8
+  // has the slack that the merge lacks at 832 ps. Every way answers in the
+  // same cycle, so all collect groups load together.
+  assign rsp_first = rsp_hit & (~rsp_hit + NUM_WAYS'(1));
 
   // COLLECT REGISTERS
   // Each way's group loads only when that way answers, and the merge qualifies it with the delay line's valid.
   for (genvar w = 0; w < NUM_WAYS; w++) begin : g_collect
     logic                 collect_clk;
     logic                 hit_q;
+    logic                 first_q;
     logic [MASK_BITS-1:0] mask_q;
     logic                 entry_valid_q;
     logic [1:0]           age_q;
@@ -53,6 +61,7 @@ module brc_top_merge
 
     always_ff @(posedge collect_clk) begin
       hit_q <= rsp_hit[w];
+      first_q <= rsp_first[w];
       mask_q <= rsp_mask[w];
       entry_valid_q <= rsp_entry_valid[w];
       age_q <= rsp_age[w];
@@ -61,6 +70,7 @@ module brc_top_merge
     end
 
     assign c8_hit[w] = hit_q;
+    assign c8_first[w] = first_q;
     assign c8_mask[w] = mask_q;
     assign c8_entry_valid[w] = entry_valid_q;
     assign c8_age[w] = age_q;
@@ -68,13 +78,11 @@ module brc_top_merge
     assign c8_uncorrectable[w] = uncorrectable_q;
   end
 
-  // LOWEST HITTING WAY
-  assign first_hit = c8_hit & (~c8_hit + NUM_WAYS'(1));
-
+  // MASK OF THE LOWEST HITTING WAY
   always_comb begin
     merged_mask = '0;
     for (int w = 0; w < NUM_WAYS; w++) begin
-      merged_mask = merged_mask | (c8_mask[w] & {MASK_BITS{first_hit[w]}});
+      merged_mask = merged_mask | (c8_mask[w] & {MASK_BITS{c8_first[w]}});
     end
   end
 

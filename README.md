@@ -94,6 +94,18 @@ sign-off SDCs, on extracted parasitics.
 Figures that rest on the SRAM's typical-only timing view or on the
 partitions' Liberty views are estimates.
 
+## Release 1.2 (1.2 GHz)
+
+Release 1.2 is not cut. It is to be one clean `make signoff` of a named
+commit of main, from an empty build folder, with SIGNOFF PASS as brc_way-832
+and brc_top-832, followed by `signoff run --release` at both levels,
+`make handoff` with its read-back and, while 832 ps is open,
+`make signoff-variant SIGNOFF_PERIOD=952`. A release run took about 5.8
+hours at 952 ps, so `make signoff` runs in one session and the rest in the
+next, on the kept build folder, and no two top sign-offs run together
+(review rows G6 and G7). What stands in its way is the top at 832 ps (Open
+items).
+
 ## Release 1.1
 
 Release 1.1 is built from commit
