@@ -53,18 +53,23 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # their paths get ten cycles of the core clock here. The tester keeps 40% of
 # the shift period at each port, as in the shift SDC, which leaves these
 # paths ten core periods less 4,000 ps here (4,320 ps at 832 ps) against
-# 6,000 ps there, so the flow is never the kinder of the two. The multicycles hold for both modes that this
-# file stands for. With scan_en at 0 (func SDC) a scan flop's SE pin selects
-# D, so scan_in reaches no register's Q and scan_out only follows QN of the
-# chain's last flop, which no functional path reads. The scan shift
+# 6,000 ps there, so the flow is never the kinder of the two. The multicycles
+# hold for both modes that this file stands for. With scan_en at 0 (func SDC)
+# a scan flop's SE pin selects D, so scan_in reaches no register's Q and
+# scan_out only follows QN of the chain's last flop, which no functional path
+# reads. The scan shift
 # simulation asserts that the tester changes scan_in no later than ten clk
-# cycles before the next rising edge.
+# cycles before the next rising edge. The core chains' scan_out is the
+# exception: the func SDC times it in one core cycle with a fifth of the
+# period outside, which is the tighter of the two, so the flow takes that
+# budget. With ten cycles here the flow left it at -18.2 ps after the tree at
+# 832 ps (brc_top_route_13).
 set tester [expr {0.4 * 10000}]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max $tester $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max $tester $core_scan_out
+set_output_delay {*}$core -max [expr {int(ceil(0.2 * $clk_period))}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max $tester [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
@@ -72,8 +77,6 @@ set_output_delay {*}$apb -max $tester [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]
 set_multicycle_path -setup 10 -from $core_scan_in
 set_multicycle_path -hold 9 -from $core_scan_in
-set_multicycle_path -setup 10 -to $core_scan_out
-set_multicycle_path -hold 9 -to $core_scan_out
 
 # Test controls (south)
 # scan_en and test_mode change only between patterns, which shift with both

@@ -475,9 +475,11 @@ register tree, chosen for a wanted SRAM clock advance over the mean register
 arrival at FF. At 952 ps the SRAMs were clocked 21 to 29 ps ahead at FF (46 to
 54 ps at SS), which met their 50 ps input hold without buffer chains on the 828
 SRAM inputs of a way (6 x 138) and took that time from the address path. At
-832 ps they are clocked late, within 8 ps of the mean arrival at FF and SS in
-the first run (brc_way_route_6), which leaves the SRAM inputs 1.5 ps of hold at
-FF before repair.
+832 ps they are clocked late: 16 to 24 ps after the mean arrival at FF on the
+tree in brc_way_route_7, which leaves the SRAM inputs -18.7 ps of hold at FF
+before repair and puts a hold buffer on 11 of them. Routing brings the SRAM
+clock about 25 ps earlier than the tree's estimate, to 4.5 to 8.2 ps ahead at
+SS.
 
 Clock gates are ASAP7 ICG cells behind `brc_icg`, with their test enable on
 `scan_en`. They cover the valid and age groups and the pipeline's wide registers
@@ -506,8 +508,9 @@ logic and wire. Buffered wire on M4 and M6 costs about 50 ps per 100 um at SS
 view only, so its 218 ps clock-to-output carries a 10% derate, 240 ps, and every
 SRAM figure below is an estimate. The placed column is the worst func path of
 the cycle at SS with ideal clocks, from the census of the 832 ps placements
-with the Vt plan (runs/brc_832_census_1.rst, brc_way_place_3; the top's rows
-from brc_top_place_5 on the routed partition's views, runs/brc_832_top_1.rst).
+with the Vt plan: the partition's rows from brc_way_place_4
+(runs/brc_832_way_2.rst), the top's from brc_top_place_5 on a routed
+partition's views (runs/brc_832_top_1.rst).
 After the top's tree the way merge, the miss queue's compare and the lookup
 and link inputs fall below 0 (same record).
 
@@ -518,16 +521,16 @@ cycle   path                                            budget, ps  placed, ps  
 2       input register, 356 um of spine, op mux,        764         +111.5      buffered wire about 180 ps
         distribution register                                                   (estimate)
 3       distribution register to partition pin          500         +126.7      top's 60% of the crossing
-3       partition pin to input register                 302         +200.5      partition's own side
-4       hash to SRAM address and chip enables           764         +31.7       with the SRAM clock aligned at
-                                                                                SS; SRAM setup included
-4       hash to index register                          764         +124.4
-5       SRAM read, bank mux, syndromes                  764         +249.7      less 240 ps SRAM (estimate)
-5       bank select to syndromes                        764         +176.5
-5       valid and age read                              764         +53.3
-6       correction, 272-bit compare, flags              764         +64.0
-7       age and valid update, output register           764         +201.3
-8       output register to partition pin                302         +120.6      partition's own side
+3       partition pin to input register                 302         +200.6      partition's own side
+4       hash to SRAM address and chip enables           764         +51.5       SRAM setup included, SRAM clock
+                                                                                taken as aligned
+4       hash to index register                          764         +155.9
+5       SRAM read, bank mux, syndromes                  764         +246.5      less 240 ps SRAM (estimate)
+5       bank select to syndromes                        764         +136.7
+5       valid and age read                              764         +59.4
+6       correction, 272-bit compare, flags              764         +67.4
+7       age and valid update, output register           764         +189.0
+8       output register to partition pin                302         +123.1      partition's own side
 8       partition pin to collect register               500         +360.6      top's 60% of the crossing
 9       way merge                                       764         +53.3 
 miss    queue, resolver and installer                   764         +29.3       queued key compare

@@ -64,3 +64,7 @@ brc_way_route_6,brc_way,4f9155b,views,10.9,0.0,10.3,0,0,3467.2,26839,"attempt 1 
 brc_way_signoff_17,brc_way,4f9155b,signoff,10.9,0.0,10.1,0,0,3467.2,26839,"SIGNOFF PASS as brc_way-832 (27 passed) on brc_way_route_6's databases, a trial build, not a clean make signoff; port-register skew 25.9 ps, clock slew 45.4 ps at TT, IR 0.44%; power at TT 45.5 mW (leakage 0.82 mW); mutants 29/30 and 19/20; coverage 100/92.3%; equivalence passes with the notes of release run 3"
 brc_way_signoff_18,brc_way,4f9155b,signoff,89.5,0.0,10.1,0,0,3467.2,26839,"SIGNOFF PASS as brc_way-952 (27 passed), the mission grade's variant on the same databases as brc_way_signoff_17; power at TT 42.2 mW"
 brc_top_place_5,brc_top,4f9155b,place,29.3,,,,,4855.9,33199,"832 ps on brc_way_route_6's hand-off views, 12 threads, trial folder; Vt plan 96 SLVT cells, func -129.8 to +29.3 ps; census worst the miss queue's key compare; gate +15 ps met; runs/brc_832_top_1.rst"
+brc_way_place_4,brc_way,4ec27f2,place,51.5,0.0,,,,3099.1,22561,"attempt 2: no modeled SRAM lateness before the tree; Vt plan -21.3 to +51.5 ps with 88 SLVT cells; census +51.5 ps, gate +35 ps met; runs/brc_832_way_2.rst"
+brc_way_route_7,brc_way,4ec27f2,views,11.4,0.0,10.1,0,0,3485.6,27093,"attempt 2 through the eco at 8 threads, trial folder; tree: SRAMs 16 to 24 ps late at FF, SRAM input hold at FF -18.7 ps before repair, hold buffers on 11 of 828 SRAM inputs; +21.7 ps after the tree's repair, +10.7 ps on the global routes; extracted -17.4 ps on cycle 6's compare, eco 3 Vt swaps to +11.4 ps; SRAMs 4.5 to 8.2 ps early at SS once routed; 343 SLVT cells (1.3%); clock trunk 0, padding 0, M7 0; scan shift and scan exceptions pass"
+brc_top_route_12,brc_top,4f9155b,grt,-30.5,-329.8,-6.5,0,,,,"832 ps top on brc_way_route_6's views, trial folder, 12 threads, stopped in hold repair on the global routes; after the tree -30.5 ps (flow SDC, placement parasitics), register arrivals 652.7 to 857.5 ps at SS; on the global routes setup repair left only the reset bound (-47.6 ps, counted from the pin since 70e7504); hold repair stuck at -6.5 ps on a link input register after 730 iterations; runs/brc_832_top_1.rst"
+brc_top_place_6,brc_top,4885671,place,34.8,,,,,4797.4,32822,"832 ps top attempt 2 on brc_way_route_7's views with the merge in cycle 8 and the resets from the pin; Vt plan 90 SLVT cells; census worst the miss queue's key compare; way merge +229.4 ps; gate +15 ps met"
