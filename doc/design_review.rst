@@ -18,10 +18,11 @@ databases. Before it, clean run 4 at b7b5bb4 (runs/brc_clean_run_4.rst)
 gave brc_way_signoff_15 and brc_top_signoff_11. Release 1.0's were
 brc_way_signoff_9 and brc_top_signoff_8 (runs/brc_release_2.rst), on the
 databases of clean run 1, with the clock trunk rule failed (421 and 1,366).
-For the 832 ps grade the partition's trial build brc_way_route_6 gives SIGNOFF
-PASS as brc_way-832 (brc_way_signoff_17) and as brc_way-952
-(brc_way_signoff_18); no top has been signed off at 832 ps
-(runs/brc_832_census_1.rst, runs/brc_832_top_1.rst).
+For the 832 ps grade the partition's trial builds give SIGNOFF PASS as
+brc_way-832 and brc_way-952: brc_way_route_6 (brc_way_signoff_17 and 18) and
+brc_way_route_7, main's partition flow (brc_way_signoff_19 and 20). No top has
+been signed off at 832 ps (runs/brc_832_census_1.rst, runs/brc_832_way_2.rst,
+runs/brc_832_top_1.rst).
 
 First review
 ------------

@@ -68,3 +68,5 @@ brc_way_place_4,brc_way,4ec27f2,place,51.5,0.0,,,,3099.1,22561,"attempt 2: no mo
 brc_way_route_7,brc_way,4ec27f2,views,11.4,0.0,10.1,0,0,3485.6,27093,"attempt 2 through the eco at 8 threads, trial folder; tree: SRAMs 16 to 24 ps late at FF, SRAM input hold at FF -18.7 ps before repair, hold buffers on 11 of 828 SRAM inputs; +21.7 ps after the tree's repair, +10.7 ps on the global routes; extracted -17.4 ps on cycle 6's compare, eco 3 Vt swaps to +11.4 ps; SRAMs 4.5 to 8.2 ps early at SS once routed; 343 SLVT cells (1.3%); clock trunk 0, padding 0, M7 0; scan shift and scan exceptions pass"
 brc_top_route_12,brc_top,4f9155b,grt,-30.5,-329.8,-6.5,0,,,,"832 ps top on brc_way_route_6's views, trial folder, 12 threads, stopped in hold repair on the global routes; after the tree -30.5 ps (flow SDC, placement parasitics), register arrivals 652.7 to 857.5 ps at SS; on the global routes setup repair left only the reset bound (-47.6 ps, counted from the pin since 70e7504); hold repair stuck at -6.5 ps on a link input register after 730 iterations; runs/brc_832_top_1.rst"
 brc_top_place_6,brc_top,4885671,place,34.8,,,,,4797.4,32822,"832 ps top attempt 2 on brc_way_route_7's views with the merge in cycle 8 and the resets from the pin; Vt plan 90 SLVT cells; census worst the miss queue's key compare; way merge +229.4 ps; gate +15 ps met"
+brc_way_signoff_19,brc_way,4ec27f2,signoff,11.4,0.0,10.1,0,0,3485.6,27093,"SIGNOFF PASS as brc_way-832 (27 passed) on brc_way_route_7's databases, main's partition flow in a trial build, not a clean make signoff; port-register skew 24.6 ps, clock slew 33.8 ps at TT, IR 0.38%; power at TT 45.5 mW (leakage 0.82 mW); mutants 29/30 and 19/20; coverage 100/92.3%; replaces brc_way_signoff_17's rows in runs/signoff.csv"
+brc_way_signoff_20,brc_way,4ec27f2,signoff,88.7,0.0,10.1,0,0,3485.6,27093,"SIGNOFF PASS as brc_way-952 (27 passed), the mission grade's variant on brc_way_route_7's databases; power at TT 42.3 mW"

@@ -30,29 +30,29 @@ brc_way,timed_endpoints,14004
 brc_way,wire_length_um,209868
 brc_way-832,bench_latency_cycles,10
 brc_way-832,bench_lookups_per_cycle,1
-brc_way-832,cell_area_um2,3467.18
+brc_way-832,cell_area_um2,3485.63
 brc_way-832,core_area_um2,21275.5
 brc_way-832,die_area_um2,21916.8
 brc_way-832,excepted_endpoints,0
 brc_way-832,exceptions,4
-brc_way-832,hold_slack_ns,0.010064
+brc_way-832,hold_slack_ns,0.01006
 brc_way-832,period_ns,0.832
-brc_way-832,power_mw,45.4685
-brc_way-832,setup_slack_ns,0.010876
+brc_way-832,power_mw,45.5078
+brc_way-832,setup_slack_ns,0.011427
 brc_way-832,synth_cells,22468
 brc_way-832,timed_endpoints,14004
-brc_way-832,wire_length_um,209883
+brc_way-832,wire_length_um,211485
 brc_way-952,bench_latency_cycles,10
 brc_way-952,bench_lookups_per_cycle,1
-brc_way-952,cell_area_um2,3467.18
+brc_way-952,cell_area_um2,3485.63
 brc_way-952,core_area_um2,21275.5
 brc_way-952,die_area_um2,21916.8
 brc_way-952,excepted_endpoints,0
 brc_way-952,exceptions,4
-brc_way-952,hold_slack_ns,0.010064
+brc_way-952,hold_slack_ns,0.01006
 brc_way-952,period_ns,0.952
-brc_way-952,power_mw,42.236
-brc_way-952,setup_slack_ns,0.089497
+brc_way-952,power_mw,42.2714
+brc_way-952,setup_slack_ns,0.08871
 brc_way-952,synth_cells,22468
 brc_way-952,timed_endpoints,14004
-brc_way-952,wire_length_um,209883
+brc_way-952,wire_length_um,211485

@@ -10,47 +10,55 @@ hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`), in
 two speed grades of one design: 1.05 GHz (952 ps, release 1.1) and 1.2 GHz
 (832 ps), which main now builds.
 
-![Routed way partition at 832 ps, with its six SRAMs along the far edge (brc_way_route_6)](runs/brc_way_route.png)
+![Routed way partition at 832 ps, with its six SRAMs along the far edge (brc_way_route_7)](runs/brc_way_route.png)
 
 **Release 1.1 (952 ps) is signed off** at 1a24113 (section Release 1.1).
-**The 1.2 GHz grade is open.** Main's flow closes the partition at 832 ps:
-brc_way_route_6, a trial build of main's partition flow, gives SIGNOFF PASS
-as brc_way-832 (brc_way_signoff_17) with setup +10.9 ps at SS and hold
-+10.1 ps at FF. The top at 832 ps is placed (+29.3 ps, brc_top_place_5) but
-not yet routed. No clean `make signoff` of main has run at 832 ps, so main's
-own databases are not yet signed off at either period, and release 1.2 is
-not cut. signoff/pending lists what stays open.
+**The 1.2 GHz grade is open.** Main's partition flow closes the partition at
+832 ps: brc_way_route_7, a trial build of that flow, gives SIGNOFF PASS as
+brc_way-832 (brc_way_signoff_19, setup +11.4 ps at SS, hold +10.1 ps at FF)
+and as brc_way-952 (brc_way_signoff_20). The top at 832 ps is placed
+(+34.8 ps, brc_top_place_6) and misses by up to 28.5 ps after its tree
+(brc_top_route_13); it has not been routed. No clean `make signoff` of main
+has run at 832 ps, so main's own databases are not yet signed off at either
+period, and release 1.2 is not cut. signoff/pending lists what stays open.
 
 ## Targets and results at 832 ps (main)
 
 The period is `BRC_CLK_PERIOD_PS` in flow/period.mk. Figures are from the
-trial build of the partition (brc_way_route_6, flow of 4f9155b), its
-sign-off run brc_way_signoff_17 (`signoff run signoff/brc_way.toml`,
-brc_way-832) and the top's 832 ps placements; none is from a clean
-`make signoff`. Slack is at SS for setup and FF for hold, on extracted
-parasitics unless stated.
+trial build of main's partition flow (brc_way_place_4, brc_way_route_7), its
+sign-off runs brc_way_signoff_19 (`signoff run signoff/brc_way.toml`,
+brc_way-832) and brc_way_signoff_20 (`-D period=952`), and the top's 832 ps
+runs on that partition's views (brc_top_place_6, brc_top_route_13); none is
+from a clean `make signoff`. Slack is at SS for setup and FF for hold, on
+extracted parasitics unless stated. Records: runs/brc_832_census_1.rst,
+runs/brc_832_way_2.rst and runs/brc_832_top_1.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, latency | 1 lookup per cycle, at most 12 cycles | 1.000, 10 | bench at 832 ps, brc_way_signoff_17 |
-| way setup, placed (ideal clocks) | +35 ps to route | +31.7 ps in the census (+51.7 ps with the modeled SRAM lateness) | brc_way_place_3 |
-| top setup, placed (ideal clocks) | +15 ps to route | +29.3 ps | brc_top_place_5 |
-| way setup / hold, routed | 0 / 0 | +10.9 ps / +10.1 ps, func and shift | brc_way_signoff_17 |
+| throughput, latency | 1 lookup per cycle, at most 12 cycles | 1.000, 10 | bench at 832 ps, brc_way_signoff_19 |
+| way setup, placed (ideal clocks) | +35 ps to route | +51.5 ps | census, brc_way_place_4 |
+| top setup, placed (ideal clocks) | +15 ps to route | +34.8 ps | census, brc_top_place_6 |
+| way setup after the tree, global routes | 0 | +10.7 ps | brc_way_route_7 |
+| top setup after the tree | 0 | -28.5 ps (placement parasitics; link inputs, miss queue, scan_out, lookup inputs) | census, brc_top_route_13 |
+| way setup / hold, routed | 0 / 0 | +11.4 ps / +10.1 ps, func and shift | brc_way_signoff_19 |
 | top setup / hold, routed | 0 / 0 | not routed yet | |
-| way port-register skew | 41.6 ps | 25.9 ps | brc_way_signoff_17 |
-| way clock slew | 60 ps at TT | 45.4 ps | brc_way_signoff_17 |
-| way SLVT share | at most 35% | 1.5% (413 cells) | brc_way_route_6 |
-| static IR drop, way | 1% | 0.44% | brc_way_signoff_17 |
-| way rule counts (trunk, padding, M7) | 0, 0, 0 | 0, 0, 0 | `make rules-count`, brc_way_route_6 |
-| way scan shift | pass | 8 of 8 chains, 3,029 stages | `make scan-shift-way`, brc_way_route_6 |
-| way power at TT | none | 45.5 mW (release 1.1: 42.2 mW), leakage 0.82 mW | brc_way_signoff_17 |
-| way whole sign-off | SIGNOFF PASS | PASS, 27 passed | brc_way_signoff_17 |
-| top whole sign-off, release bars, flat timing | SIGNOFF PASS, 0 | not run at 832 ps | |
+| way port-register skew | 41.6 ps | 24.6 ps | brc_way_signoff_19 |
+| way clock slew | 60 ps at TT | 33.8 ps | brc_way_signoff_19 |
+| way SLVT share | at most 35% | 1.3% (343 cells) | brc_way_route_7 |
+| static IR drop, way | 1% | 0.38% | brc_way_signoff_19 |
+| way rule counts (trunk, padding, M7) | 0, 0, 0 | 0, 0, 0 | `make rules-count`, brc_way_route_7 |
+| way scan shift, scan exceptions | pass | 8 of 8 chains, 3,029 stages; pass | brc_way_route_7 |
+| way power at TT | none | 45.5 mW at 832 ps, 42.3 mW at 952 ps on the same database (release 1.1: 42.2 mW); leakage 0.82 mW | brc_way_signoff_19, 20 |
+| way whole sign-off, both periods | SIGNOFF PASS | PASS, 27 passed, as brc_way-832 and brc_way-952 | brc_way_signoff_19, 20 |
+| top whole sign-off, release bars, flat timing, total power | SIGNOFF PASS, 0 | not run at 832 ps | |
 
-The limit files keep the 952 ps period, which is the longest allowed; the
-port budgets are absolute, so a sign-off at 832 ps with the same budgets is
-also one under them. Figures that rest on the SRAM's typical-only timing
-view or on the partitions' Liberty views are estimates.
+The partition's power rises with the clock alone: on one database it reads
+42.3 mW at 952 ps and 45.5 mW at 832 ps, and its leakage (0.82 mW) equals
+release 1.1's within 1%, since SLVT stays at 1.3% of its cells. The limit
+files keep the 952 ps period, which is the longest allowed; the port
+budgets are absolute, so a sign-off at 832 ps with the same budgets is also
+one under them. Figures that rest on the SRAM's typical-only timing view or
+on the partitions' Liberty views are estimates.
 
 ## Release 1.1 targets and results (952 ps)
 
@@ -235,30 +243,32 @@ global route database and on two bad copies of it, outside CI).
 ## Open items
 
 - **The 1.2 GHz grade is not closed.** The partition closes at 832 ps in a
-  trial build of main's flow (brc_way_route_6, SIGNOFF PASS as brc_way-832 in
-  brc_way_signoff_17). The top at 832 ps reads -30.5 ps of func setup at SS
-  after its tree's repair (brc_top_route_12), on the way merge, the miss
-  queue's key compare and the lookup and link inputs, which carry hold
-  buffers because their capture registers arrive after the budgets'
-  reference; register arrivals spread over 205 ps. On the global routes the
-  stage's repair left only the reset bound, which 70e7504 counts from the pin
-  (runs/brc_832_top_1.rst). No clean `make signoff` of main has run at
-  832 ps, so main's databases are not signed off at either period yet, and
-  release 1.2 is not cut.
+  trial build of main's flow (brc_way_route_7, SIGNOFF PASS as brc_way-832
+  and brc_way-952). The top at 832 ps, built on that partition's views with
+  the merge moved into cycle 8 (brc_top_route_13), misses after its tree on
+  four paths: the link inputs (-28.5 ps) and the lookup inputs (-4.0 ps),
+  which carry hold buffers because their capture registers arrive after the
+  budgets' reference; the miss queue's 272-bit key compare (-24.8 ps); and
+  the core chains' `scan_out` in func (-18.2 ps), which the flow SDC did not
+  time as func does until e90008e. The register arrivals spread over 145 ps
+  at SS. No top has been routed at 832 ps (runs/brc_832_top_1.rst). No clean
+  `make signoff` of main has run at 832 ps, and release 1.2 is not cut.
 - The bench fails at odd picosecond periods: it drives `clk` with a half
   period rounded to 1 ps and predicts the core edge of an APB access from the
   nominal period, so at 833 ps `+test=registers,collisions` fails C13 on
   release 1.1's RTL. The grade therefore runs at 832 ps. The bench is locked
   and cannot be mended here (review row G1).
-- The partition's routing gate was read from the flow's placed report
-  (+51.7 ps), which rested on a modeled 20 ps of SRAM lateness at SS that the
-  tree did not build; the census without it reads +31.7 ps, under the +35 ps
-  gate. The partition met timing after routing all the same (+10.9 ps after
-  the eco). The SRAM clock target of -18 ps at FF gave -8 to -1 ps, and
-  routing left the SRAMs 14 to 17 ps early at SS (runs/brc_832_census_1.rst).
-- The 952 ps variant has run on the partition of brc_way_route_6
-  (brc_way_signoff_18), not on a top, so main is not yet shown signed off at
-  the mission clock.
+- The first partition build at 832 ps (brc_way_route_6) was routed on a
+  placed report (+51.7 ps) that rested on a modeled 20 ps of SRAM lateness at
+  SS which the tree did not build; the census without it read +31.7 ps, under
+  the +35 ps gate. Main's flow now models no lateness, and brc_way_route_7
+  passed the gate on the census (+51.5 ps) before routing.
+- Routing moves the partition's SRAM clock about 25 ps earlier than the
+  tree's estimate (brc_way_route_7: 16 to 24 ps late at FF on the tree, 4.5 to
+  8.2 ps early at SS routed), so most of the lever's gain on the address path
+  is lost in routing (runs/brc_832_way_2.rst).
+- The 952 ps variant has run on the partition (brc_way_signoff_20), not on a
+  top, so main is not yet shown signed off at the mission clock.
 - Top hold at FF passes with +9.1 ps (shift; +10.1 ps in func) (brc_top_signoff_12), but only
   after the eco's 7 Vt swaps: release run 3 lost 33.4 ps from the end of the
   global route stage (+27.2 ps, after the second hold round of 19197c1) to
@@ -300,7 +310,7 @@ global route database and on two bad copies of it, outside CI).
   test.
 - The partition's equivalence check rests on 20,000 random cycles for 87 of
   its 9,992 compare points (SRAM address inputs), so it is not a full proof
-  there. It ran again on the 832 ps netlist (brc_way_signoff_17) and passes
+  there. It ran again on the 832 ps netlists (brc_way_signoff_17 and 19) and passes
   with the same report and notes as in release run 3; its coverage is taken
   to stand as stated, since the report gives no other figure.
 - Sign-off lists the top's two func false paths into scan data as needing
