@@ -585,8 +585,9 @@ functional case values OpenSTA's constant propagation finds every SE pin at 0,
 the kit's SDFH function follows D whatever SI holds while SE is 0, and each
 partition `scan_in` reaches only SI pins, through buffers. The top is read with
 the partition's netlist, so the partitions' own SE pins are covered too. The
-flow SDC's ten-cycle multicycles on the scan ports are held by the scan shift
-simulation.
+flow SDC's ten-cycle multicycles on the scan inputs, test controls and reset
+are held by the scan shift simulation. The core chains' `scan_out` takes the
+func budget in the flow SDC, a fifth of the period in one cycle.
 
 Power grid and IR drop
 ----------------------

@@ -215,8 +215,9 @@ Findings
 Not done or not checked
 -----------------------
 
-- The top was not built past placement in this record; its tree and routes
-  at 832 ps are the next record's.
+- The top was not built past placement in this record; its tree is in
+  runs/brc_832_top_1.rst, and the second partition build, with no modeled
+  SRAM lateness, in runs/brc_832_way_2.rst.
 - No RTL change was needed for the partition at this point, so the model,
   the Murphi models and the equivalence check's coverage are as in release
   1.1. The partition's netlist did change (Vt plan, repairs); its sign-off run
