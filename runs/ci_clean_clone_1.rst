@@ -75,3 +75,9 @@ After the release records landed, the command passed in 559 s on a fresh
 clone of main at d3d1697 (documents and records only after 1a24113) with an
 empty HOME, on the otherwise idle machine; the top's function checks set
 the time (559 s), then the partition's (485 s).
+
+With the 832 ps grade on main, the command passed on fresh clones with an
+empty HOME at c97bb5d in 693 s and at 8af5e6a (the merge in cycle 8 and the
+period variants) in 534 s, both at nice 10 beside trial flow runs of 8 and
+12 threads. The sign-off runs in it are the brc_way-832 and brc_top-832
+variants.

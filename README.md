@@ -51,6 +51,7 @@ runs/brc_832_way_2.rst and runs/brc_832_top_1.rst.
 | way power at TT | none | 45.5 mW at 832 ps, 42.3 mW at 952 ps on the same database (release 1.1: 42.2 mW); leakage 0.82 mW | brc_way_signoff_19, 20 |
 | way whole sign-off, both periods | SIGNOFF PASS | PASS, 27 passed, as brc_way-832 and brc_way-952 | brc_way_signoff_19, 20 |
 | top whole sign-off, release bars, flat timing, total power | SIGNOFF PASS, 0 | not run at 832 ps | |
+| CI time, clean clone, empty HOME | 20 min | 534 s at 8af5e6a beside trial runs | runs/ci_clean_clone_1.rst |
 
 The partition's power rises with the clock alone: on one database it reads
 42.3 mW at 952 ps and 45.5 mW at 832 ps, and its leakage (0.82 mW) equals
