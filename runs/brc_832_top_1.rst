@@ -202,7 +202,23 @@ The merge and the reset bound are fixed. Four misses are left after the tree:
   so the flow never repaired it. The flow SDC now takes the func budget for
   the core chains' `scan_out` (after 4885671, not in this run).
 
-The route stage was started on this tree, to read setup on the global routes.
+The route stage was then run on this tree to read the global routes (trial
+folder, flow SDC of 4885671, so `scan_out` still had ten cycles there)::
+
+  [INFO RSZ-0094] Found 164 endpoints with setup violations.
+       387* |      68 |     144 |        8 |      1 |     5 |    -0.0% |    6.123 |   -87532.0 |        0.0 |    164 | u_egress/res_valid$_SDFF_PP0_/D
+      final |      68 |     155 |        8 |      1 |     5 |    -0.0% |   20.028 |   -87532.0 |        0.0 |      0 | u_ingress/c1_key\[228\]$_DFF_P_/D
+  [INFO RSZ-0046] Found 5220 endpoints with hold violations.
+        360 |       0 |      88 |            0 |    +0.0% | -10.342 | -495.090 | u_miss/u_resolver/response_fbm[79]$_DFF_P_/D
+
+Setup after the tree on the global routes reads +6.1 ps before the stage's
+repair (the 164 endpoints are those under its 20 ps margin) and +20.0 ps
+after it, so the top passes the routing gate's setup condition in the flow's
+SDC. Hold does not converge: the repair stayed at -10.3 ps on the link input
+register `u_miss/u_resolver/response_fbm[79]` for 300 iterations, the same
+conflict as in brc_top_route_12, where a link input needs delay for hold and
+has no setup to give. The run was stopped there, before detailed routing.
+The link and lookup input registers' place on the tree is the next fix.
 
 Not done or not checked
 -----------------------

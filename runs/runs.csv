@@ -70,3 +70,4 @@ brc_top_route_12,brc_top,4f9155b,grt,-30.5,-329.8,-6.5,0,,,,"832 ps top on brc_w
 brc_top_place_6,brc_top,4885671,place,34.8,,,,,4797.4,32822,"832 ps top attempt 2 on brc_way_route_7's views with the merge in cycle 8 and the resets from the pin; Vt plan 90 SLVT cells; census worst the miss queue's key compare; way merge +229.4 ps; gate +15 ps met"
 brc_way_signoff_19,brc_way,4ec27f2,signoff,11.4,0.0,10.1,0,0,3485.6,27093,"SIGNOFF PASS as brc_way-832 (27 passed) on brc_way_route_7's databases, main's partition flow in a trial build, not a clean make signoff; port-register skew 24.6 ps, clock slew 33.8 ps at TT, IR 0.38%; power at TT 45.5 mW (leakage 0.82 mW); mutants 29/30 and 19/20; coverage 100/92.3%; replaces brc_way_signoff_17's rows in runs/signoff.csv"
 brc_way_signoff_20,brc_way,4ec27f2,signoff,88.7,0.0,10.1,0,0,3485.6,27093,"SIGNOFF PASS as brc_way-952 (27 passed), the mission grade's variant on brc_way_route_7's databases; power at TT 42.3 mW"
+brc_top_route_13,brc_top,4885671,grt,20.0,0.0,-10.3,0,,,,"832 ps top attempt 2 on brc_way_route_7's views, trial folder, 12 threads, stopped in hold repair on the global routes; after the tree -0.3 ps in the flow, register arrivals 667.6 to 812.2 ps at SS, func census -28.5 ps (link inputs), -24.8 (miss queue), -18.2 (scan_out), -4.0 (lookup inputs), way merge +102.1 ps; on the global routes setup +6.1 ps before repair and +20.0 ps after; hold stuck at -10.3 ps on a link input register; runs/brc_832_top_1.rst"

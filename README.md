@@ -39,7 +39,8 @@ runs/brc_832_way_2.rst and runs/brc_832_top_1.rst.
 | way setup, placed (ideal clocks) | +35 ps to route | +51.5 ps | census, brc_way_place_4 |
 | top setup, placed (ideal clocks) | +15 ps to route | +34.8 ps | census, brc_top_place_6 |
 | way setup after the tree, global routes | 0 | +10.7 ps | brc_way_route_7 |
-| top setup after the tree | 0 | -28.5 ps (placement parasitics; link inputs, miss queue, scan_out, lookup inputs) | census, brc_top_route_13 |
+| top setup after the tree | 0 | -28.5 ps in the func census (link inputs, miss queue, scan_out, lookup inputs); in the flow's SDC +6.1 ps on the global routes before repair, +20.0 ps after | census and route stage, brc_top_route_13 |
+| top hold on the global routes | 0 | -10.3 ps on a link input register; repair does not converge | brc_top_route_13 (stopped) |
 | way setup / hold, routed | 0 / 0 | +11.4 ps / +10.1 ps, func and shift | brc_way_signoff_19 |
 | top setup / hold, routed | 0 / 0 | not routed yet | |
 | way port-register skew | 41.6 ps | 24.6 ps | brc_way_signoff_19 |
@@ -252,7 +253,10 @@ global route database and on two bad copies of it, outside CI).
   budgets' reference; the miss queue's 272-bit key compare (-24.8 ps); and
   the core chains' `scan_out` in func (-18.2 ps), which the flow SDC did not
   time as func does until e90008e. The register arrivals spread over 145 ps
-  at SS. No top has been routed at 832 ps (runs/brc_832_top_1.rst). No clean
+  at SS. On the global routes the flow's setup repair reaches +20.0 ps, but
+  hold repair stays at -10.3 ps on a link input register, whose path needs
+  delay for hold and has no setup to give, so the run was stopped before
+  detailed routing. No top has been routed at 832 ps (runs/brc_832_top_1.rst). No clean
   `make signoff` of main has run at 832 ps, and release 1.2 is not cut.
 - The bench fails at odd picosecond periods: it drives `clk` with a half
   period rounded to 1 ps and predicts the core edge of an APB access from the
