@@ -686,8 +686,8 @@ to G7 answer it. G8 was found in the first 832 ps top run.
        `--release`, the hand-off and a second top sign-off it exceeds a
        six-hour landing.
      - medium
-     - `make signoff` runs in one session and the rest in the next, on the kept
-       build folder. The 952 ps variant runs only while 832 ps is open.
+     - `make signoff` runs first and the rest later, on the kept build
+       folder. The 952 ps variant runs only while 832 ps is open.
      - Release run record of the grade, with its step times.
    * - G7
      - Two top sign-offs at once exhausted the machine's 48 GB in release run 3,

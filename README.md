@@ -111,8 +111,8 @@ commit of main, from an empty build folder, with SIGNOFF PASS as brc_way-832
 and brc_top-832, followed by `signoff run --release` at both levels,
 `make handoff` with its read-back and, while 832 ps is open,
 `make signoff-variant SIGNOFF_PERIOD=952`. A release run took about 5.8
-hours at 952 ps, so `make signoff` runs in one session and the rest in the
-next, on the kept build folder, and no two top sign-offs run together
+hours at 952 ps, so `make signoff` runs first and the rest later, on the kept
+build folder, and no two top sign-offs run together
 (review rows G6 and G7). What stands in its way is the top at 832 ps (Open
 items).
 
@@ -325,7 +325,7 @@ global route database and on two bad copies of it, outside CI).
 - `signoff run --release` passes at both levels on release run 3's databases
   (28 passed in the partition, 29 at the top). Its bars do not cover
   the project's own rule counts, which `make signoff` checks. The lock item
-  reads N/A in a clone that has no ../shared/lock beside it; `signoff lock`
+  reads N/A in a clone that has no locked limits folder beside it; `signoff lock`
   in the working repository gave LOCK PASS (0 of 2 locked files missing or
   changed) on 2026-12-26.
 - Release run 3's first `make signoff` lost its top sign-off step to the
