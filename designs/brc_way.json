@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.832,
-      "target_ns": 0.832
+      "period_ns": 0.952,
+      "target_ns": 0.952
     }
   ],
   "reset": {

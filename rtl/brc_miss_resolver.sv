@@ -60,7 +60,9 @@ module brc_miss_resolver
   // valid and ready are gated by a local copy of the reset. The core reset
   // register stands at the centre of the spine, too far from the east pins
   // for a gate behind it. Keep stops synthesis from merging the copy into it.
-  (* keep *) logic          link_rst;        // equals rst in every cycle
+  // In func the copy equals rst in every cycle. In test mode rst follows
+  // rst_n without a register and the copy is one edge behind it.
+  (* keep *) logic          link_rst;
   logic                     request_valid;
   logic                     request_stale;   // abandoned by a flush while presented
   logic                     accept;
@@ -74,7 +76,11 @@ module brc_miss_resolver
   assign accept = request_valid & ft_req_ready;
 
   // Responses and accepts are registered before any decision is taken on them.
+  // A response counts only where ft_rsp_ready was high at its edge: the
+  // registered copy of the ready keeps logic off the input path.
   logic                     response_valid;
+  logic                     response_ready;
+  logic                     response_taken;
   logic [3:0]               response_tag;
   logic [255:0]             response_fbm;
   logic [5:0]               response_nbr;
@@ -95,6 +101,7 @@ module brc_miss_resolver
   end
 
   always_ff @(posedge clk) begin
+    response_ready <= ft_rsp_ready;
     response_tag <= ft_rsp_tag;
     response_fbm <= ft_rsp_fbm;
     response_nbr <= ft_rsp_nbr;
@@ -113,8 +120,9 @@ module brc_miss_resolver
   logic                     match;
   logic                     live_timeout;
 
-  assign match = response_valid & live_valid & (response_tag == live_tag) & ~flush;
-  assign unexpected = response_valid & ~match;
+  assign response_taken = response_valid & response_ready;
+  assign match = response_taken & live_valid & (response_tag == live_tag) & ~flush;
+  assign unexpected = response_taken & ~match;
   assign live_timeout = live_valid & (hold_count[live_tag] == 7'(HOLD_LAST)) & ~match;
 
   always_ff @(posedge clk) begin
@@ -126,7 +134,7 @@ module brc_miss_resolver
           held[t] <= 1'b0;
         end
       end
-      if (response_valid) begin
+      if (response_taken) begin
         held[response_tag] <= 1'b0;
       end
       if (accepted) begin
@@ -203,16 +211,17 @@ module brc_miss_resolver
   end
 
   // TAG CHOICE
-  // Tags are used in turn, and a tag that is still held is passed over.
+  // Tags are used in turn, and a tag that is still held is passed over. A
+  // flush abandons the resolution at its edge, so neither moves then.
   logic [3:0] next_tag;
   logic       issue;
 
-  assign issue = (state == R_ISSUE) & ~remaining_zero & ~request_valid & ~holdoff & ~held[next_tag];
+  assign issue = (state == R_ISSUE) & ~flush & ~remaining_zero & ~request_valid & ~holdoff & ~held[next_tag];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_tag <= 4'd0;
-    end else if (issue || (state == R_ISSUE && held[next_tag])) begin
+    end else if (issue || (state == R_ISSUE && !flush && held[next_tag])) begin
       next_tag <= next_tag + 4'd1;
     end
   end
@@ -292,7 +301,7 @@ module brc_miss_resolver
     end else if (accept) begin
       request_valid <= 1'b0;
       request_stale <= 1'b0;
-    end else if (issue && !flush) begin
+    end else if (issue) begin
       request_valid <= 1'b1;
     end else if (flush && request_valid) begin
       request_stale <= 1'b1;

@@ -6,7 +6,7 @@ design = "designs/brc_top-$period.json"
 patience = 4
 
 [vars]
-period = "832"
+period = "952"
 
 [files]
 synth = "build/brc_top/results/asap7/brc_top/base/1_2_yosys.v"

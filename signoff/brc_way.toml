@@ -1,11 +1,11 @@
 include = "signoff/brc_way.limits.toml"
 # Each core period is a variant with its own out folder and record rows:
-# main's grade by default, the mission grade with -D period=952.
+# main's grade (952 ps) by default, the 1.2 GHz grade with -D period=832.
 name = "brc_way-$period"
 design = "designs/brc_way-$period.json"
 
 [vars]
-period = "832"
+period = "952"
 
 [files]
 synth = "build/brc_way/results/asap7/brc_way/base/1_2_yosys.v"

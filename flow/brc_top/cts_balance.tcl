@@ -4,7 +4,8 @@
 # on a long branch of its own. In brc_top_signoff_2 the ingress registers
 # behind their gate arrived 57 ps before the registers' mean at SS, and the
 # lone lkup_valid register 118 ps after it, while the registers on port paths
-# must stay within 5% of the period (47.6 ps) of that mean, and the gated
+# must stay within 5% of the period of that mean (BRC_CLK_PERIOD_PS / 20:
+# 47.6 ps at 952 ps, 41.6 ps at 832 ps), and the gated
 # branches' offsets cost hold buffers. This step measures every register's
 # clk latency at the slow corner (with the placement's parasitics, as sign-off
 # measures the mean), then
@@ -114,10 +115,9 @@ namespace eval ::balance {
     # Registers that capture from data inputs. Their gates aim 15 ps before
     # the mean, because every such register needs hold buffers on its input
     # path in proportion to how late it is clocked (5% derates on 690 ps of
-    # latency). The lead is set from the extracted tree. In brc_top_route_3 a
-    # lead of 30 ps on the global routes read 48.3 ps after extraction
-    # (brc_top_signoff_4), 0.7 ps over the port-register skew limit of
-    # 47.6 ps, so 15 ps should read about 33 ps.
+    # latency). The lead is chosen from the extracted tree, on which a
+    # register's offset from the mean reads larger than on the global
+    # routes, against a port-register skew limit of 5% of the period.
     variable input_lead_ps
     set input_registers [dict create]
     set data_inputs {}

@@ -31,7 +31,7 @@ set slew [::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "after the tree" cts pl
 # TIMING REPAIR
 # Setup with scan_en at 0, as in the func mode, then hold alone with scan_en
 # free, which reaches the shift paths. The clock gates' SE pins see scan_en
-# against the 952 ps clock, which only the shift clock ever asks of them.
+# against one core period, which only the shift clock ever asks of them.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
 unset_case_analysis [get_ports scan_en]

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # SRAM AND SUMMARY FIGURES
 # Setup is judged with scan_en at 0, as in the func mode, because scan_en
 # only switches at the 10 ns shift clock and the clock gates, clocked about
-# 200 ps ahead of the mean, can never meet a 952 ps check on their SE pins.
+# 200 ps ahead of the mean, can never meet a one-period check on their SE pins.
 proc ::way::cts_summary {label} {
   set rams [get_cells -hierarchical *u_ram]
   set address [get_pins -of_objects $rams -filter "direction==input && name=~addr_in*"]

@@ -3,7 +3,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(WAY_FLOW)/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WAY_FLOW)/route_post.tcl
 
 # The flow's own repair after global routing would time scan_en against the
-# 952 ps clock at the clock gates' SE pins, which no repair can meet. The
+# core clock's period at the clock gates' SE pins, which no repair can meet. The
 # post-route hook repairs instead, with scan_en held for setup as in the
 # func mode.
 export SKIP_INCREMENTAL_REPAIR = 1
