@@ -7,10 +7,10 @@ Springwood-BRC is delivered to the chip as one hard block, `brc_top`, of 720 by
 power only. The chip places one copy per pipe, 16 in all. The behaviour at every
 port and register is given in the interface note (doc/interface.rst).
 
-Main now builds the 1.2 GHz grade (`clk` at 832 ps), with the same outline,
-pins and port budgets. Release 1.2 is not cut yet. Until it is, every figure in
-these notes is release 1.1's at 952 ps (release run 3 at 1a24113), and the
-hand-off that a build of main writes carries 832 ps in its SDCs.
+Main builds the 1.05 GHz grade (`clk` at 952 ps). Its RTL differs from release
+1.1's in the way merge and the link resolver, with the same outline, pins and
+port budgets. Every figure in these notes is release 1.1's (release run 3 at
+1a24113) unless a figure names a later run.
 
 Edges and pins
 --------------
@@ -164,8 +164,10 @@ counted in FT_UNEXP (interface note, forwarding-table link).
 - Once `ft_req_valid` is high, it and the request fields stay unchanged until
   accepted. A core reset is the only exception and drops `ft_req_valid` within
   four cycles.
-- The block keeps one request outstanding and never reuses a tag that is still
-  held. A tag is held until its response is accepted or 128 cycles have passed.
+- One request is live at a time, and the block waits for its response. Requests
+  from before a flush can still be unanswered beside it, at most one per tag. The
+  block never reuses a tag that is still held, and a tag is held until its response
+  is accepted or 128 cycles have passed.
 - `ft_rsp_ready` is high whenever the core is out of reset. Responses whose tag
   the block does not wait for are accepted, dropped and counted.
 

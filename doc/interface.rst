@@ -19,18 +19,19 @@ Clocks and resets
 =========  =======  ====================================================================
 port       dir      description
 =========  =======  ====================================================================
-clk        in       core clock, 832 ps (1.2 GHz) in mode func, 952 ps (1.05 GHz) in the mission grade
+clk        in       core clock, 952 ps (1.05 GHz) in mode func, 832 ps (1.2 GHz) in the faster grade
 rst_n      in       core reset, active low, asynchronous to clk at the pin
-pclk       in       APB clock, 10 ns, asynchronous to clk
+pclk       in       APB clock, 10 ns, asynchronous to clk. It may stop between APB
+                    transfers, but not during a core reset.
 presetn    in       APB reset, active low, asynchronous to pclk at the pin
 =========  =======  ====================================================================
 
 Both resets are sampled by synchronisers, so both edges of each internal reset are
 synchronous to its own clock. Minimum lengths:
 
-- `rst_n` must be low for at least 64 `clk` cycles, with `pclk` running. That covers the
-  four-flop reset synchroniser, the ten-stage lookup pipeline, and three `pclk` cycles
-  for the APB side to see the core in reset.
+- `rst_n` must be low for at least 64 `clk` cycles. That covers the four-flop reset
+  synchroniser, the ten-stage lookup pipeline, and three `pclk` cycles for the APB
+  side to see the core in reset.
 - `presetn` must be low for at least 4 `pclk` cycles, which covers the APB slave's two
   synchronisers and its state machine.
 
@@ -58,7 +59,8 @@ first APB transfer taken by the slave            PE6                   PE4
 
 Lookups sampled from L1 - 5 to L4 are accepted but get no result, and lookups sampled
 from L5 to E4 are ignored. A link transfer at L4 completes at the port, and the core
-then loses it in the reset. `apb_pready` is low from PL3 until the slave completes a
+then loses it in the reset. A request that waits for the hold-off is presented after
+E133 (E129 in test mode). `apb_pready` is low from PL3 until the slave completes a
 transfer taken at PE6 or later.
 
 The APB side sees the core reset three `pclk` edges late. A transfer that the slave
@@ -69,8 +71,8 @@ In test mode (`test_mode` = 1) every synchroniser, those of the APB handshake
 included, passes its input straight through, and the partitions take `rst_n` without
 their own reset register. Each reset then acts at the first edge of its own clock
 that samples it, which gives the test-mode column above, and the APB side sees the
-core reset one `pclk` edge late. The handshake's timing given under APB below holds
-in mode func only. The minimum lengths hold in both modes.
+core reset one `pclk` edge late. The core makes an APB access at the first `clk` edge
+after S, and the transfer completes at S + 2. The minimum lengths hold in both modes.
 
 Lookup (west)
 -------------
@@ -140,7 +142,9 @@ Both directions are valid/ready links. A transfer happens at an edge where valid
 ready are both high. Once `ft_req_valid` is high, it and the request fields stay
 unchanged until the request is accepted, whatever else happens, flushes included.
 A core reset is the only exception, and it drops a presented request at the edge
-given in Clocks and resets. `ft_rsp_ready` is high whenever the core is out of reset.
+given in Clocks and resets. The table holds a presented response, its fields
+unchanged, until it is accepted. `ft_rsp_ready` is high except where a core reset
+forces it low, at the edges given in Clocks and resets.
 
 A request accepted at edge X must be answered by a response accepted at an edge from
 X + 1 to X + 128. Responses may come in any order. This bound is the link partner's
@@ -148,7 +152,15 @@ longest response time and is part of the integration contract.
 
 Tags are issued in turn, 0 to 15 and round again. A tag is held from X + 1 until the
 edge after its response is accepted, or until X + 129 when no response came. The
-resolver passes over a held tag, one tag per cycle, and waits while all 16 are held.
+resolver tests tags at every edge from the first at which its next request could be
+presented (Z + 3, R + 3 or X + 130, see Resolution) up to the edge at which it
+presents that request or resolves the key. At each of these edges it tests the next
+tag as its hold stood after the edge before. A held tag is passed over, and the next
+tag is tested at the next edge, so the resolver waits while all 16 are held. A free
+tag is taken for the request presented after that edge. Where no request is presented
+then, because the key is resolved or the request still waits (see Resolution), the
+free tag is tested again at the next such edge.
+
 A response is used only when it answers the live request, the one that the resolver
 waits for, within its bound. Any other response is accepted, dropped, counted in
 FT_UNEXP, and ends the hold of its tag. That covers a tag that is not held, a request
@@ -164,8 +176,8 @@ After a core reset no request is accepted before the edge given in Clocks and
 resets (E134), so that a response to a request from before the reset finds no tag
 held. The table must deliver such a response at least two edges before that edge,
 even when its own 128 cycles end during the reset, because the cache accepts no
-response from L5 to E4. Such responses are accepted, dropped and counted. The first
-request after a reset carries tag 0.
+response while `ft_rsp_ready` is low. Such responses are accepted, dropped and
+counted. The first request after a reset carries tag 0.
 
 Resolution
 ----------
@@ -179,15 +191,16 @@ For a key {SD, SI, B} the cache builds the neighbor mask M as follows, and insta
    and if `ft_rsp_nbr_valid` is 1 set bit `ft_rsp_nbr` of M.
 
 A key with an all-zero BitString is installed with M = 0 and no request. Because bit k
-is always cleared, a key needs at most 256 requests. One request is outstanding at a
-time.
+is always cleared, a key needs at most 256 requests. One request is live at a time.
+Requests from before a flush can still be unanswered beside it, at most one per tag.
 
 The resolver serves queued keys oldest first. Let Z be the later of the edge at which
 a key is queued and the edge at which the key ahead of it is resolved. The key's
 first request is presented after Z + 3, and after a response accepted at R the next
 one is presented after R + 3. Both wait for the hold-off after a reset and for a free
 tag, and after a flush also for the acceptance of a request still presented from
-before it. A key is resolved at R + 3 after its last response, or at Z + 3 when its
+before it. If that request is accepted at X, the next is presented after X + 1 at the
+earliest. A key is resolved at R + 3 after its last response, or at Z + 3 when its
 BitString is all zero. That edge is called D below.
 
 Install, miss queue and ordering
@@ -326,10 +339,14 @@ the core makes the write (see APB). The slot of A is the flush slot:
 - A WRITE in the slot of Q ≤ A - 1 still writes its entry. Lookups sampled from Q + 1
   to A - 1 hit it, and the flush clears it. It counts in INSTALLS only when
   Q ≤ A - 10.
-- A link request presented at A stays unchanged until accepted. Every response
-  accepted at A or later that answers a request accepted up to A, or that presented
-  request, is dropped and counted, the live request's included. Responses accepted
-  up to A - 1 are used before the resolution is abandoned. Held tags stay held.
+- A PROBE in the slot of P ≤ A - 1 still counts in CORRECTED and UNCORR at P + 10.
+- A link request that is presented after edge A, also one first presented there,
+  stays unchanged until accepted. At A + 1 the resolver neither takes nor passes over
+  a tag, and no request of an abandoned key is first presented after that edge or any
+  later one. Every response accepted at A or later that answers a request accepted up
+  to A, or the request presented after A, is dropped and counted, the live request's
+  included. Responses accepted up to A - 1 are used before the resolution is
+  abandoned. Held tags stay held.
 
 From the ports, A is the third `clk` edge after the `pclk` edge at which the slave
 takes the write, or the fourth where the request's synchroniser resolves late. The
@@ -406,9 +423,14 @@ offset   name        type  reset  fields
 0x038    FT_UNEXP    RO    0      link responses dropped
 =======  ==========  ====  =====  ===========================================================
 
-The counters are 32 bits, wrap, and are cleared by a core reset. Registers live in the
-core domain, so a core reset returns them to their reset values. STATUS[6] is set
-again by the hold-off that follows every core reset, at the edges given in Clocks and
+Bits outside the listed fields read 0 and ignore writes. The counters are 32 bits,
+wrap, and are cleared by a core reset. Registers live in the core domain, so a core
+reset returns them to their reset values.
+
+STATUS[3] is set at Z + 1 of the key being resolved and cleared at its D. STATUS[4] is
+set at the later of D + 1 and O + 11, O being the slot of the installer's previous op,
+and cleared when the key leaves. A flush clears both at A + 1. STATUS[6] is set again
+by the hold-off that follows every core reset, at the edges given in Clocks and
 resets. STATUS[7] never reads 1, because a flush has taken effect before its own write
 completes.
 
@@ -442,7 +464,9 @@ given in Clocks and resets. The APB slave keeps running:
   If the core makes the access at L4 or earlier, a write takes effect then and is
   undone by the reset, a read returns pre-reset values, and the transfer can complete
   while the reset lasts. Otherwise the access waits and is made at E5 (E1 in test
-  mode) on the reset register file, and a read returns post-reset values.
+  mode) on the reset register file, and a read returns post-reset values. The
+  transfer then completes at the fourth `pclk` edge after E5, or the fifth where the
+  synchroniser resolves late (the second after E1 in test mode).
 
 An APB reset alone (`presetn`) resets the APB slave and its synchronisers only. The
 core, its registers and the lookup path keep running.

@@ -4,7 +4,7 @@ Springwood-BRC specification
 Springwood-BRC is the BIER bitstring-to-replication-group cache of one switch
 pipe. It maps a 272-bit key {SD, SI, BitString} to the 64-bit neighbor mask that
 the native replicator needs. The table is 8-way skewed-associative with 512
-entries per way. A lookup can arrive in every cycle at 1.2 GHz (832 ps) and its
+entries per way. A lookup can arrive in every cycle at 1.05 GHz (952 ps) and its
 result leaves 10 cycles later. A miss marks the packet for recirculation and
 queues its key. The resolver then builds the key's mask from the downstream
 forwarding table, and the installer writes it into the table in cycles that carry
@@ -18,10 +18,11 @@ We close the block on ASAP7 in two levels:
 - `brc_top`, which holds the west-edge ingress, the spine registers, the way
   merge, the miss queue, resolver and installer, and the APB register file.
 
-The block is built for two speed grades of the same design. Main's flow closes
-`clk` at 832 ps (1.2 GHz), the product's faster bin. The mission grade of 952 ps
-(1.05 GHz) is the same databases signed off at the longer period. Only `clk`
-moves between them: `pclk` and the scan shift clock stay at 100 MHz, and every
+The block is built for two speed grades of the same design. Main builds the
+mission grade, `clk` at 952 ps (1.05 GHz), the period of the limit files. The
+faster grade, 832 ps (1.2 GHz), is built from the same files with the period
+set to 832. Its partition closes and its top does not yet, and that grade is
+deferred. Only `clk` moves between them: `pclk` and the scan shift clock stay at 100 MHz, and every
 cycle count at the ports is the same. The period is one make variable
 (`BRC_CLK_PERIOD_PS` in flow/period.mk), from which the SDCs, the flow's clock,
 the design files and the partition's port budgets follow. It is an even number
@@ -238,7 +239,8 @@ The resolver serves the oldest unresolved key. It starts with B equal to the
 BitString and M equal to 0. While B is not zero it requests the lowest set bit k,
 and on the response clears the returned bit mask and bit k from B and sets the
 neighbor's bit in M. Clearing bit k bounds a key at 256 requests. One request is
-outstanding at a time.
+live at a time, and the resolver waits for its response. Requests from before a flush
+can still be unanswered beside it, at most one per tag.
 
 Each request carries one of 16 tags. A tag is held from the edge that accepts its
 request until its response is accepted or 128 cycles have passed, the link
@@ -250,7 +252,8 @@ unchanged until it is accepted, flushes included.
 
 After a core reset the resolver issues no request for 128 cycles. A response to a
 request from before the reset then arrives while no tag is held and is dropped.
-`ft_rsp_ready` is high whenever the core is out of reset.
+`ft_rsp_ready` is high while the link's copy of the core reset (see Resets) is low,
+and the resolver takes a response only at an edge where `ft_rsp_ready` was high.
 
 Installer
 ~~~~~~~~~
@@ -272,8 +275,8 @@ A write of CTRL.FLUSH makes the next slot at the op mux a flush slot. At that ed
 the queue is cleared and the resolver and installer are abandoned. Ops and
 resolved keys from before the flush carry the old flush generation and are
 discarded where they meet it, at the op mux or on their return at cycle 9. A
-request already presented on the link stays until accepted and its tag is marked
-stale, so that its response is dropped. Keys that miss after the flush are
+request already presented on the link stays until accepted and is marked stale,
+so that its response is dropped. Keys that miss after the flush are
 resolved afresh. The flush slot enters the pipeline one `clk` cycle after the
 register write, well before the APB side sees the acknowledge, so every lookup
 presented after the APB write completes sees the flushed table.
@@ -324,7 +327,8 @@ The miss path at the east end keeps its own copy of that last flop, loaded from 
 stage before it, for the gating of `ft_req_valid` and `ft_rsp_ready`. The copy
 equals the top's reset in every cycle of the functional mode, and keeps the 430 um
 from the centre off the ports' output paths. For the same reason the miss path
-keeps its own copy of the register file's flush request.
+keeps its own copy of the register file's flush request. In test mode the top's
+reset follows the pin without a register, and the copy is one edge behind it.
 
 Let E1 be the first `clk` edge at which `rst_n` is sampled high. The internal reset
 is released after E4 and the first lookup accepted is the one sampled at E5. The
@@ -343,11 +347,13 @@ The minimum lengths are 64 `clk` cycles for `rst_n`, with `pclk` running, and 4
   reset register,
 - 10 cycles for the lookup pipeline, counted in full although its stage-valid
   flops clear at the first reset edge,
-- 3 `pclk` cycles (30 ns, 32 `clk` cycles) so that the core-reset flop is low for
-  at least one whole `pclk` period and passes the APB side's synchroniser.
+- 3 `pclk` cycles (30 ns, 37 `clk` cycles at 832 ps and 32 at 952 ps) so that the
+  core-reset flop is low for at least one whole `pclk` period and passes the APB
+  side's synchroniser.
 
-That is 47 cycles, so 64 leaves 17 cycles of margin. For `presetn`, two edges pass
-the synchroniser and one more resets the slave's state, 3 of the 4 cycles.
+The sum is largest at the shorter period, 52 cycles at 832 ps, which leaves 12
+cycles of margin within 64. For `presetn`, two edges pass the synchroniser and one
+more resets the slave's state, 3 of the 4 cycles.
 
 In test mode the reset synchronisers and the partitions' reset registers are
 bypassed, and `rst_n` and `presetn` act directly, so that scan controls both
@@ -500,7 +506,9 @@ Timing budgets
 --------------
 
 Setup is judged at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, hold at SS
-and FF with 8 ps. A register-to-register stage has 832 - 30 = 802 ps, or 802 /
+and FF with 8 ps. The budgets are worked at 832 ps, the shorter period, which
+binds; at 952 ps every stage has 120 ps more. A register-to-register stage has
+832 - 30 = 802 ps, or 802 /
 1.05 = 764 ps of nominal delay, clock-to-output and setup included. An LVT scan
 flop takes about 110 ps of that at SS (estimate), which leaves about 654 ps of
 logic and wire. Buffered wire on M4 and M6 costs about 50 ps per 100 um at SS

@@ -155,7 +155,13 @@ endpoint.
 
 Main has moved on since: from 5fb46d2 its flow, constraints and sign-off
 configurations build the 832 ps grade, so release 1.1's databases come from
-its own commit only. The RTL and the bench are unchanged.
+its own commit only. The bench is unchanged, but main's RTL differs
+from release 1.1's in three places. The way merge registers the lowest hitting
+way in cycle 8, ahead of the collect registers, which the ports do not see. The
+link resolver neither takes nor passes over a tag at the edge at which a flush
+abandons its key, and it counts a link response only where `ft_rsp_ready` was
+high at its edge, so a tag after a flush and FT_UNEXP after a reset in test mode
+can differ from release 1.1's.
 
 ## Release 1.0
 
