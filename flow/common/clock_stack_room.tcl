@@ -109,10 +109,26 @@ proc room_free {x0 y0 x1 y1 self} {
   return 1
 }
 
-# Row orientation by row origin
+# Row orientation and extents by row origin. Rows are cut around macros and
+# their halos, so a place must also lie inside one row's extent.
 set room_rows {}
+set ::room_spans {}
 foreach room_row [$room_block getRows] {
-  dict set room_rows [lindex [$room_row getOrigin] 1] [$room_row getOrient]
+  set room_row_y [lindex [$room_row getOrigin] 1]
+  set room_row_box [$room_row getBBox]
+  dict set room_rows $room_row_y [$room_row getOrient]
+  dict lappend ::room_spans $room_row_y [list [$room_row_box xMin] [$room_row_box xMax]]
+}
+proc room_in_row {x0 x1 y} {
+  if {![dict exists $::room_spans $y]} {
+    return 0
+  }
+  foreach span [dict get $::room_spans $y] {
+    if {$x0 >= [lindex $span 0] && $x1 <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
 }
 set room_core [$room_block getCoreArea]
 
@@ -216,6 +232,7 @@ foreach room_name $room_movable {
     set room_ny1 [expr {$room_ny + $room_height}]
     if {$room_nx >= [$room_core xMin] && $room_nx1 <= [$room_core xMax]
         && $room_ny >= [$room_core yMin] && $room_ny1 <= [$room_core yMax]
+        && [room_in_row $room_nx $room_nx1 $room_ny]
         && [room_free $room_nx $room_ny $room_nx1 $room_ny1 $room_name]} {
       lappend ::room_taken [list $room_nx $room_ny $room_nx1 $room_ny1]
       set room_found [list $room_nx $room_ny]
