@@ -3,7 +3,7 @@ CHECKS_DIR    ?= $(CHECKS_ROOT)/build/checks
 CHECK_THREADS ?= 2
 CHECK_PYTHON  ?= openroad -python -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: fourstate test-fourstate test-targets check-targets-way check-targets-top \
+.PHONY: fourstate test-fourstate test-link test-targets check-targets-way check-targets-top \
         check-scan-exceptions-way check-scan-exceptions-top test-scan-exceptions test-clock-trunks
 
 # FOUR-STATE SIMULATION
@@ -12,6 +12,12 @@ fourstate:
 
 test-fourstate:
 	bash $(CHECKS_ROOT)/tests/fourstate/run_tests.sh $(CHECKS_DIR)/test_fourstate
+
+# FORWARDING-TABLE LINK
+# Directed top-level cases of the link on the RTL, and on copies with each
+# of the resolver's flush and ready fixes undone, where they must fail
+test-link:
+	bash $(CHECKS_ROOT)/tests/link/run_tests.sh $(CHECKS_DIR)/test_link
 
 # TARGETS THAT SIGNOFF DOES NOT MEASURE
 # The databases default to the routed ones, and the IR-drop figures to the

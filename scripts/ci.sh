@@ -59,6 +59,7 @@ flow_pid=$!
   run model_tests make test-model
   run rules_tests make test-rules
   run floorplan_check_tests make test-floorplan
+  run link_tests make test-link
 ) &
 unit_pid=$!
 
@@ -79,6 +80,7 @@ wait "$unit_pid"
 verdict model_tests
 verdict rules_tests
 verdict floorplan_check_tests
+verdict link_tests
 wait "$way_pid"
 verdict way_function
 wait "$top_pid"
