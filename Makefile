@@ -35,10 +35,10 @@ signoff:
 	bash scripts/signoff_all.sh
 
 # The same databases judged at another core period, in a folder of its own:
-# make signoff-variant SIGNOFF_PERIOD=952 gives the mission grade. The two top
+# make signoff-variant SIGNOFF_PERIOD=832 gives the 1.2 GHz grade. The two top
 # sign-offs of this machine's memory never run together, so the levels run in
 # turn.
-SIGNOFF_PERIOD ?= 952
+SIGNOFF_PERIOD ?= 832
 signoff-variant:
 	signoff run signoff/brc_way.toml -D period=$(SIGNOFF_PERIOD) --record -j 3
 	signoff run signoff/brc_top.toml -D period=$(SIGNOFF_PERIOD) --record -j 11

@@ -20,9 +20,9 @@ brc_way_signoff_9 and brc_top_signoff_8 (runs/brc_release_2.rst), on the
 databases of clean run 1, with the clock trunk rule failed (421 and 1,366).
 For the 832 ps grade the partition's trial builds give SIGNOFF PASS as
 brc_way-832 and brc_way-952: brc_way_route_6 (brc_way_signoff_17 and 18) and
-brc_way_route_7, main's partition flow (brc_way_signoff_19 and 20). No top has
-been signed off at 832 ps (runs/brc_832_census_1.rst, runs/brc_832_way_2.rst,
-runs/brc_832_top_1.rst).
+brc_way_route_7, the partition flow of main (brc_way_signoff_19 and 20). No top
+has been signed off at 832 ps (runs/brc_832_census_1.rst, runs/brc_832_way_2.rst,
+runs/brc_832_top_1.rst). The grade is deferred, and main builds 952 ps again.
 
 First review
 ------------
@@ -636,9 +636,9 @@ to G7 answer it. G8 was found in the first 832 ps top run.
      - The grade's period is 832 ps, an even number of picoseconds. The bench is
        locked, so the drift at odd periods stays a weakness of the bench and is
        listed in the README's open items.
-     - `signoff run --only design,bench` at 832 ps (brc_top-832): 16 of 16
-       items pass, `FIGURE latency_cycles` 10. CI runs the bench at 832 ps on
-       every landing.
+     - `signoff run --only design,bench -D period=832` (brc_top-832): 16 of
+       16 items pass, `FIGURE latency_cycles` 10, also on the RTL of a768fd0.
+       CI runs the bench at main's period, 952 ps.
    * - G2
      - The bench checks every result at exactly T+10 and the reset and install
        edges at the ports, so a register added to the lookup path fails it,

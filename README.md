@@ -7,31 +7,47 @@ packet for recirculation on a miss. Misses are resolved bit by bit against the
 downstream forwarding table and installed into an 8-way skewed-associative table
 of 4,096 entries without stopping lookups. It is built on ASAP7 as eight
 hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`), in
-two speed grades of one design: 1.05 GHz (952 ps, release 1.1) and 1.2 GHz
-(832 ps), which main now builds.
+two speed grades of one design: 1.05 GHz (952 ps), which main builds, and
+1.2 GHz (832 ps), which is deferred.
 
 ![Routed way partition at 832 ps, with its six SRAMs along the far edge (brc_way_route_7)](runs/brc_way_route.png)
 
 **Release 1.1 (952 ps) is signed off** at 1a24113 (section Release 1.1).
-**The 1.2 GHz grade is open.** Main's partition flow closes the partition at
-832 ps: brc_way_route_7, a trial build of that flow, gives SIGNOFF PASS as
-brc_way-832 (brc_way_signoff_19, setup +11.4 ps at SS, hold +10.1 ps at FF)
-and as brc_way-952 (brc_way_signoff_20). The top at 832 ps is placed
-(+34.8 ps, brc_top_place_6) and misses by up to 28.5 ps after its tree
-(brc_top_route_13); it has not been routed. No clean `make signoff` of main
-has run at 832 ps, so main's own databases are not yet signed off at either
-period, and release 1.2 is not cut. signoff/pending lists what stays open.
+**Main at 952 ps** carries two RTL changes since release 1.1: the way merge
+registers the lowest hitting way in cycle 8 (4885671), and the link resolver
+neither takes nor passes over a tag at a flush's edge and counts a link
+response only where `ft_rsp_ready` was high (a768fd0). Main's default period
+is 952 ps again (flow/period.mk). Clean run 5, one `make signoff` of
+10a6b41 from an empty build folder, is running; section "Main at 952 ps"
+gives its state.
+**The 1.2 GHz grade is deferred.** Its partition closes, its top does not
+yet, and release 1.2 is not cut (section "The 1.2 GHz grade").
+signoff/pending lists what stays open.
 
-## Targets and results at 832 ps (main)
+## Main at 952 ps
 
-The period is `BRC_CLK_PERIOD_PS` in flow/period.mk. Figures are from the
-trial build of main's partition flow (brc_way_place_4, brc_way_route_7), its
-sign-off runs brc_way_signoff_19 (`signoff run signoff/brc_way.toml`,
-brc_way-832) and brc_way_signoff_20 (`-D period=952`), and the top's 832 ps
-runs on that partition's views (brc_top_place_6, brc_top_route_13); none is
-from a clean `make signoff`. Slack is at SS for setup and FF for hold, on
-extracted parasitics unless stated. Records: runs/brc_832_census_1.rst,
-runs/brc_832_way_2.rst and runs/brc_832_top_1.rst.
+Clean run 5 builds 10a6b41 with `make signoff` from an empty build folder, at
+the pinned thread counts (partition 8, top 12). Its record is
+runs/brc_clean_run_5.rst. It had not ended when this was written, so main's
+own databases are not yet shown signed off.
+
+## The 1.2 GHz grade
+
+The grade builds with `BRC_CLK_PERIOD_PS=832` and signs off as the variants
+`-D period=832`. Release 1.2 is deferred. It would be one clean `make
+signoff` of a named commit at 832 ps with SIGNOFF PASS as brc_way-832 and
+brc_top-832, then `signoff run --release` at both levels and `make handoff`
+with its read-back, in two sessions, since a release run takes about six
+hours and no two top sign-offs run together (review rows G6 and G7). What
+stands in its way is the top at 832 ps (Open items).
+
+Figures below are from the trial build of the partition's flow at 832 ps
+(brc_way_place_4, brc_way_route_7), its sign-off runs brc_way_signoff_19
+(brc_way-832) and brc_way_signoff_20 (brc_way-952), and the top's 832 ps
+runs on that partition's views (brc_top_place_6, brc_top_route_13), all on
+the RTL before a768fd0; none is from a clean `make signoff`. Slack is at SS
+for setup and FF for hold, on extracted parasitics unless stated. Records:
+runs/brc_832_census_1.rst, runs/brc_832_way_2.rst and runs/brc_832_top_1.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -104,18 +120,6 @@ sign-off SDCs, on extracted parasitics.
 Figures that rest on the SRAM's typical-only timing view or on the
 partitions' Liberty views are estimates.
 
-## Release 1.2 (1.2 GHz)
-
-Release 1.2 is not cut. It is to be one clean `make signoff` of a named
-commit of main, from an empty build folder, with SIGNOFF PASS as brc_way-832
-and brc_top-832, followed by `signoff run --release` at both levels,
-`make handoff` with its read-back and, while 832 ps is open,
-`make signoff-variant SIGNOFF_PERIOD=952`. A release run took about 5.8
-hours at 952 ps, so `make signoff` runs first and the rest later, on the kept
-build folder, and no two top sign-offs run together
-(review rows G6 and G7). What stands in its way is the top at 832 ps (Open
-items).
-
 ## Release 1.1
 
 Release 1.1 is built from commit
@@ -153,9 +157,8 @@ runs/handoff_readback_3.rst: read back at the top with the partition's
 views, the timing matches the top's sign-off within 0.0012 ps at every
 endpoint.
 
-Main has moved on since: from 5fb46d2 its flow, constraints and sign-off
-configurations build the 832 ps grade, so release 1.1's databases come from
-its own commit only. The bench is unchanged, but main's RTL differs
+Main has moved on since, so release 1.1's databases come from its own commit
+only. The bench is unchanged, but main's RTL differs
 from release 1.1's in three places. The way merge registers the lowest hitting
 way in cycle 8, ahead of the collect registers, which the ports do not see. The
 link resolver neither takes nor passes over a tag at the edge at which a flush
@@ -205,23 +208,27 @@ rumur (Debian package `rumur`).
 ## Commands
 
 The core period is one make variable, `BRC_CLK_PERIOD_PS` (flow/period.mk,
-832 on main). The SDCs read it from the environment, the stage stamps include
-it, and `make ... BRC_CLK_PERIOD_PS=952` builds the mission grade. Each
-sign-off configuration is a variant of its period, named `brc_way-832` and
-`brc_top-832` by default, with `-D period=952` for the mission grade, so each
-variant has its own folder under build/signoff and its own rows in
-runs/signoff.csv, and the top reads the partition run of its own period.
-`make signoff-variant SIGNOFF_PERIOD=952` signs off the built databases at
-952 ps, the two levels in turn. The design file of each period is
-designs/NAME-PERIOD.json: NAME-832.json links to the hand-kept NAME.json,
-and NAME-952.json is written by `scripts/design_period.py NAME 952`.
+952 on main, the period of the limit files). The SDCs read it from the
+environment, the stage stamps include it, and `make ... BRC_CLK_PERIOD_PS=832`
+builds the 1.2 GHz grade. Each sign-off configuration is a variant of its
+period, named `brc_way-952` and `brc_top-952` by default, with
+`-D period=832` for the faster grade, so each variant has its own folder
+under build/signoff and its own rows in runs/signoff.csv, and the top reads
+the partition run of its own period. `make signoff-variant
+SIGNOFF_PERIOD=832` signs off the built databases at another period, the two
+levels in turn. The design file of each period is
+designs/NAME-PERIOD.json: NAME-952.json links to the hand-kept NAME.json,
+and NAME-832.json is written by `scripts/design_period.py NAME 832`.
 `make census-way` and `make census-top` write the worst setup paths per
 pipeline cycle of a database to build/census (`CENSUS_STAGE`,
 `CENSUS_PROPAGATED`, `CENSUS_GLOBAL_ROUTE` and `CENSUS_SPEF` choose the
 database and its parasitics).
 
 The test command is `make test` (what CI runs through `.ci/run`). It runs, side
-by side, the model tests with the rule and floorplan check tests, `signoff run
+by side, the model tests with the rule and floorplan check tests and the link
+tests (`make test-link`: directed top-level cases of a flush's tag and of a
+response held through a test-mode reset, each also run on a copy of the RTL
+with its mend undone, where it must fail), `signoff run
 --only lock,design,bench,mutants,coverage` at each level (`-j 4` for the
 partition, `-j 6` for the top), and the partition's flow through placement with
 its floorplan check and `signoff run --early`, followed by the top's synthesis
@@ -250,8 +257,8 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
-- **The 1.2 GHz grade is not closed.** The partition closes at 832 ps in a
-  trial build of main's flow (brc_way_route_7, SIGNOFF PASS as brc_way-832
+- **The 1.2 GHz grade is deferred and not closed.** The partition closes at 832 ps in a
+  trial build of the flow (brc_way_route_7, SIGNOFF PASS as brc_way-832
   and brc_way-952). The top at 832 ps, built on that partition's views with
   the merge moved into cycle 8 (brc_top_route_13), misses after its tree on
   four paths: the link inputs (-28.5 ps) and the lookup inputs (-4.0 ps),
@@ -263,7 +270,10 @@ global route database and on two bad copies of it, outside CI).
   hold repair stays at -10.3 ps on a link input register, whose path needs
   delay for hold and has no setup to give, so the run was stopped before
   detailed routing. No top has been routed at 832 ps (runs/brc_832_top_1.rst). No clean
-  `make signoff` of main has run at 832 ps, and release 1.2 is not cut.
+  `make signoff` has run at 832 ps, and release 1.2 is not cut. The fix
+  that the top needs is in its clock tree: the port registers must arrive
+  at or before the mean, which the balance step (flow/brc_top/cts_balance.tcl)
+  cannot do as it stands.
 - The bench fails at odd picosecond periods: it drives `clk` with a half
   period rounded to 1 ps and predicts the core edge of an APB access from the
   nominal period, so at 833 ps `+test=registers,collisions` fails C13 on
@@ -278,8 +288,6 @@ global route database and on two bad copies of it, outside CI).
   tree's estimate (brc_way_route_7: 16 to 24 ps late at FF on the tree, 4.5 to
   8.2 ps early at SS routed), so most of the lever's gain on the address path
   is lost in routing (runs/brc_832_way_2.rst).
-- The 952 ps variant has run on the partition (brc_way_signoff_20), not on a
-  top, so main is not yet shown signed off at the mission clock.
 - Top hold at FF passes with +9.1 ps (shift; +10.1 ps in func) (brc_top_signoff_12), but only
   after the eco's 7 Vt swaps: release run 3 lost 33.4 ps from the end of the
   global route stage (+27.2 ps, after the second hold round of 19197c1) to
