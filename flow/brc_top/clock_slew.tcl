@@ -178,7 +178,11 @@ namespace eval ::clock_slew {
         }
         if {[worst_load_slew $net] > $net_limit} {
           # insert_buffer stops with EST-0104 on an estimate that predates a
-          # replace_cell, so the estimate is made again first.
+          # replace_cell, so the estimate is made again first. On global
+          # routes only the estimate from placement clears that mark.
+          if {$parasitics ne "placement"} {
+            estimate_parasitics -placement
+          }
           estimate_parasitics -$parasitics
           incr repeaters [add_repeaters $net $net_limit $stage]
           if {[get_property $cell ref_name] ne $original} {

@@ -10,8 +10,10 @@ set ::balance::moves 0
 ::balance::run grt
 
 # CLOCK SLEW
-# Drivers only, with the global routes' parasitics. The repeaters went in
-# after the tree. The step comes ahead of timing repair, as after the tree,
+# With the global routes' parasitics. A register leaf's wire can read far
+# longer here than at placement, so a leaf that the largest driver cannot
+# bring under its limit gets repeaters, as after the tree. The step comes
+# ahead of timing repair, as after the tree,
 # since larger drivers move the clock arrivals that hold repair reads: in
 # brc_top_route_8, where it came after, hold at FF fell from 20.0 ps at the
 # end of hold repair to 6.8 ps at the end of the stage (6 drivers sized up).
@@ -24,7 +26,7 @@ set ::balance::moves 0
 source [file join [file dirname [info script]] clock_slew.tcl]
 global_route -start_incremental
 estimate_parasitics -global_routing
-::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route" "" global_routing
+::clock_slew::repair $::env(TOP_CLOCK_SLEW_PS) "global route" grt global_routing
 global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
