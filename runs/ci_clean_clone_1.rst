@@ -81,3 +81,10 @@ empty HOME at c97bb5d in 693 s and at 8af5e6a (the merge in cycle 8 and the
 period variants) in 534 s, both at nice 10 beside trial flow runs of 8 and
 12 threads. The sign-off runs in it are the brc_way-832 and brc_top-832
 variants.
+
+With main back at 952 ps and the link tests in it, the command passed on a
+fresh clone with an empty HOME at 154602d in 1,029 s (11 passed), at nice 5
+beside clean run 5's partition sign-off (3 jobs) and top route stage (12
+threads), and for its last minutes clean run 6's top floorplan. The rule
+tests took 598 s there and the function checks 938 and 978 s. The link
+tests took 104 s, and the top's mutants and control mutants read 100%.

@@ -71,3 +71,7 @@ brc_top_place_6,brc_top,4885671,place,34.8,,,,,4797.4,32822,"832 ps top attempt 
 brc_way_signoff_19,brc_way,4ec27f2,signoff,11.4,0.0,10.1,0,0,3485.6,27093,"SIGNOFF PASS as brc_way-832 (27 passed) on brc_way_route_7's databases, main's partition flow in a trial build, not a clean make signoff; port-register skew 24.6 ps, clock slew 33.8 ps at TT, IR 0.38%; power at TT 45.5 mW (leakage 0.82 mW); mutants 29/30 and 19/20; coverage 100/92.3%; replaces brc_way_signoff_17's rows in runs/signoff.csv"
 brc_way_signoff_20,brc_way,4ec27f2,signoff,88.7,0.0,10.1,0,0,3485.6,27093,"SIGNOFF PASS as brc_way-952 (27 passed), the mission grade's variant on brc_way_route_7's databases; power at TT 42.3 mW"
 brc_top_route_13,brc_top,4885671,grt,20.0,0.0,-10.3,0,,,,"832 ps top attempt 2 on brc_way_route_7's views, trial folder, 12 threads, stopped in hold repair on the global routes; after the tree -0.3 ps in the flow, register arrivals 667.6 to 812.2 ps at SS, func census -28.5 ps (link inputs), -24.8 (miss queue), -18.2 (scan_out), -4.0 (lookup inputs), way merge +102.1 ps; on the global routes setup +6.1 ps before repair and +20.0 ps after; hold stuck at -10.3 ps on a link input register; runs/brc_832_top_1.rst"
+brc_way_route_8,brc_way,10a6b41,final,15.0,0.0,10.1,0,0,3429.7,26495,"clean run 5 at 952 ps from an empty build folder; placed +79.6 ps (Vt plan swapped none), after the tree +40.1 ps, global routes +24.8 ps and hold +12.7 ps; extracted +15.0 ps and hold +4.3 ps before the eco, +10.1 ps after 21 Vt swaps; SRAM address setup binds; runs/brc_clean_run_5.rst"
+brc_way_signoff_21,brc_way,10a6b41,signoff,15.0,0.0,9.9,0,0,3429.7,26495,"SIGNOFF PASS as brc_way-952 (27 passed), clean run 5; port-register skew 17.8 ps, clock slew 34.8 ps at TT, IR 0.38%, power 42.15 mW at TT (leakage 0.81 mW); mutants 29/30 and 19/20; coverage 100/92.3%; rules 0/0/0, scan shift and scan exceptions pass"
+brc_top_route_14,brc_top,10a6b41,grt,30.2,0.0,14.8,,,,,"clean run 5's top at 952 ps; figures after the tree (4,439 hold buffers in 39 s); on the global routes two register leaves left over the slew limit (82.9 ps at SS on the collect[1] gate's leaf); hold repair to 35 ps found 5,794 endpoints and mended about 2,300 an hour, so the route stage outlasted the session; not finished"
+brc_top_route_15,brc_top,90c4020,grt,30.2,0.0,14.8,,,,,"clean run 6: 90c4020 on a copy of clean run 5's build folder, the top rebuilt from its floorplan and equal to clean run 5's through the tree; the slew step on the global routes added 4 repeaters and left no leaf over; hold repair as slow as clean run 5's; not finished"

@@ -44,15 +44,15 @@ brc_way-832,timed_endpoints,14004
 brc_way-832,wire_length_um,211485
 brc_way-952,bench_latency_cycles,10
 brc_way-952,bench_lookups_per_cycle,1
-brc_way-952,cell_area_um2,3485.63
+brc_way-952,cell_area_um2,3429.65
 brc_way-952,core_area_um2,21275.5
 brc_way-952,die_area_um2,21916.8
 brc_way-952,excepted_endpoints,0
 brc_way-952,exceptions,4
-brc_way-952,hold_slack_ns,0.01006
+brc_way-952,hold_slack_ns,0.009862
 brc_way-952,period_ns,0.952
-brc_way-952,power_mw,42.2714
-brc_way-952,setup_slack_ns,0.08871
+brc_way-952,power_mw,42.154
+brc_way-952,setup_slack_ns,0.015045
 brc_way-952,synth_cells,22468
 brc_way-952,timed_endpoints,14004
-brc_way-952,wire_length_um,211485
+brc_way-952,wire_length_um,210868

@@ -10,26 +10,59 @@ hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`), in
 two speed grades of one design: 1.05 GHz (952 ps), which main builds, and
 1.2 GHz (832 ps), which is deferred.
 
-![Routed way partition at 832 ps, with its six SRAMs along the far edge (brc_way_route_7)](runs/brc_way_route.png)
+![Routed way partition at 952 ps, with its six SRAMs along the far edge (brc_way_route_8, clean run 5)](runs/brc_way_route.png)
 
 **Release 1.1 (952 ps) is signed off** at 1a24113 (section Release 1.1).
 **Main at 952 ps** carries two RTL changes since release 1.1: the way merge
 registers the lowest hitting way in cycle 8 (4885671), and the link resolver
 neither takes nor passes over a tag at a flush's edge and counts a link
 response only where `ft_rsp_ready` was high (a768fd0). Main's default period
-is 952 ps again (flow/period.mk). Clean run 5, one `make signoff` of
-10a6b41 from an empty build folder, is running; section "Main at 952 ps"
-gives its state.
+is 952 ps again (flow/period.mk), so `make signoff` builds the mission grade.
+**The partition of main is signed off** (SIGNOFF PASS as brc_way-952 in clean
+run 5 at 10a6b41, from an empty build folder). **The top of main is not
+signed off yet**: clean run 5's top was still in hold repair on its global
+routes when this session ended its runs, and that repair alone would have
+outlasted the session (section "Main at 952 ps").
 **The 1.2 GHz grade is deferred.** Its partition closes, its top does not
 yet, and release 1.2 is not cut (section "The 1.2 GHz grade").
 signoff/pending lists what stays open.
 
 ## Main at 952 ps
 
-Clean run 5 builds 10a6b41 with `make signoff` from an empty build folder, at
-the pinned thread counts (partition 8, top 12). Its record is
-runs/brc_clean_run_5.rst. It had not ended when this was written, so main's
-own databases are not yet shown signed off.
+Clean run 5 is `make signoff` of 10a6b41 from an empty build folder, at the
+pinned thread counts (partition 8, top 12); runs/brc_clean_run_5.rst is its
+record. The RTL it builds is that of a768fd0, which is main's RTL. Its
+partition results (brc_way_route_8, brc_way_signoff_21):
+
+| target | limit | measured |
+|---|---|---|
+| throughput, latency | 1 lookup per cycle, at most 12 cycles | 1.000, 10 |
+| way setup, placed (ideal clocks) | within 5% of 952 ps | +79.6 ps |
+| way setup / hold, routed | 0 / 0 | +15.0 ps / +9.9 ps, func and shift |
+| way port-register skew | 47.6 ps | 17.8 ps |
+| way clock slew | 60 ps at TT | 34.8 ps |
+| way SLVT share | at most 35% | 0.34% (89 cells) |
+| way utilisation | 58% | 56.1% |
+| static IR drop, way | 1% | 0.38% |
+| way rule counts (trunk, padding, M7) | 0, 0, 0 | 0, 0, 0 |
+| way scan shift, scan exceptions | pass | 8 of 8 chains, 3,029 stages; 4 of 4 |
+| way power at TT | none | 42.15 mW, leakage 0.81 mW |
+| way mutants, coverage | 26 of 30, 14 of 20; 90% / 90% | 29 of 30, 19 of 20; 100 / 92.3% |
+| way whole sign-off | SIGNOFF PASS | PASS, 27 passed |
+| top | SIGNOFF PASS | not built to the end (below) |
+| CI time, clean clone, empty HOME | 20 min | 1,029 s at 154602d beside clean run 5 |
+
+The top of clean run 5 reached its route stage. After its tree func setup
+read +30.2 ps at SS and hold +14.8 ps at FF. On the global routes two
+register leaves stayed over the 60 ps leaf limit at SS (82.9 ps on the
+collect[1] gate's leaf behind a BUFx16f), which in clean run 3 came out over
+the clock slew limit at TT; 90c4020 makes that step add repeaters, and clean
+run 6 (a copy of clean run 5's build folder at 90c4020, not a build from an
+empty folder) then left none over. The hold repair on the global routes, to
+35 ps, found 5,794 endpoints and mended one an iteration, each with a new
+global route of its nets, about 2,300 an hour, so the top's route stage
+alone would have taken over four hours (an estimate from its rate). No top database of main has been
+routed, and main's top is not signed off.
 
 ## The 1.2 GHz grade
 
@@ -257,6 +290,19 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
+- **Main's top is not signed off at 952 ps.** Clean run 5 (10a6b41) signed
+  off the partition but did not finish the top within the session. The
+  layout and sign-off that the link resolver's mends call for are therefore
+  still to be run: one `make signoff` of main from an empty build folder.
+  Two things stand in its way (runs/brc_clean_run_5.rst):
+  - The hold repair on the top's global routes mends one endpoint an
+    iteration, with a global route of its nets each time. At a margin of
+    35 ps it found 5,794 endpoints and placed about 2,300 buffers an hour,
+    so a full run no longer fits in one session. The same repair after the
+    tree, on placement parasitics, placed 4,439 buffers in 39 s.
+  - On the global routes the clock slew step left the collect[1] gate's
+    leaf at 82.9 ps at SS behind the largest driver. 90c4020 adds repeaters
+    there, and clean run 6 left no leaf over. Neither run reached sign-off.
 - **The 1.2 GHz grade is deferred and not closed.** The partition closes at 832 ps in a
   trial build of the flow (brc_way_route_7, SIGNOFF PASS as brc_way-832
   and brc_way-952). The top at 832 ps, built on that partition's views with
