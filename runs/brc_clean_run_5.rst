@@ -7,8 +7,9 @@ default period of 952 ps. It carries main's RTL of a768fd0: the way merge's
 cycle 8 select (4885671) and the link resolver's two mends. It started at
 11:32 UTC. A first start at a768fd0 (11:20 UTC) stopped after 708 s in the
 partition's global route stage, and 10a6b41 mends the step that stopped it
-(below). At the time of writing the partition is built and signed off, and
-the top is in its route stage.
+(below). The partition was built and signed off. The top was stopped at
+15:36 UTC in its route stage's hold repair, which would have outlasted the
+session, so clean run 5 signs off the partition only.
 
 The partition
 -------------
@@ -104,9 +105,37 @@ placement 500 s, tree 223 s.
   60 ps limit. 90c4020 adds repeaters in that step (clean run 6).
 - Hold repair on the global routes, to 35 ps, found 5,794 endpoints. This
   version of the repair mends one endpoint an iteration with one buffer,
-  and each iteration routes its nets again: after 60 minutes it had
-  placed 2,000 buffers and stood at +19 ps. After the tree, with placement
-  parasitics, the same repair placed 4,439 buffers in 39 s.
+  and each iteration routes its nets again. It started at about 13:58 UTC,
+  and when the run was stopped 98 minutes later it had placed 3,084 buffers
+  and stood at +22.9 ps at FF. After the tree, with placement parasitics,
+  the same repair placed 4,439 buffers in 39 s.
+
+Hold margin after the tree
+--------------------------
+
+The route stage's hold repair is slow only because it works on global
+routes. A probe script (global_route on a tree database, then
+find_timing_paths at FF with the flow SDC and `scan_en` free) counted the
+endpoints that the route stage's repair would face:
+
+==============================  ===================  ===================
+tree stage hold margin          15 ps (clean run 5)  35 ps (trial)
+==============================  ===================  ===================
+hold buffers after the tree     4,439 (39 s)         9,414 (175 s)
+setup at SS after the tree      +30.2 ps             +30.2 ps
+hold at FF after the tree       +14.8 ps             +34.4 ps
+worst hold at FF, global routes -8.8 ps              +1.5 ps
+endpoints under 0 / 10 / 20 ps  14 / 59 / 2,263      0 / 2 / 33
+endpoints under 35 ps           6,247                414
+==============================  ===================  ===================
+
+The trial ran the tree stage again with the margin at 35 ps on a copy of
+clean run 5's build folder (brc_top_route_16). d9d661a makes that margin the
+tree stage's setting. At about 40 endpoints a minute the route stage's
+repair then needs about ten minutes, where clean run 5's would have needed
+over two hours. The old note in the tree stage's settings, that 25 ps took
+the repair past its buffer limit, dates from before the hold buffers were
+freed for it.
 
 Clean run 6
 -----------
@@ -117,4 +146,14 @@ whose inputs are identical. The top was built again from its floorplan,
 since the top's stamps name the rule files by their absolute path, and its
 placement and tree repeated clean run 5's exactly (+30.2 ps and +14.8 ps
 after the tree). On the global routes the slew step sized 2 drivers, added
-4 repeaters and left no net over. It is not a build from an empty folder.
+4 repeaters and left no net over. Its hold repair on the global routes
+found 5,799 endpoints and had mended 1,630 (+17.7 ps at FF) when it was
+stopped with clean run 5. It is not a build from an empty folder.
+
+What was not run
+----------------
+
+No top of main was routed, so the top's sign-off, its rule counts, scan
+shift, scan exceptions, flat timing and the four-state run of `make
+signoff` did not run in clean run 5. The census of the partition and of the
+top was not run at 952 ps.
