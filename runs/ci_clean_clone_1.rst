@@ -88,3 +88,8 @@ beside clean run 5's partition sign-off (3 jobs) and top route stage (12
 threads), and for its last minutes clean run 6's top floorplan. The rule
 tests took 598 s there and the function checks 938 and 978 s. The link
 tests took 104 s, and the top's mutants and control mutants read 100%.
+
+At 34d3a16 (the tree stage's hold margin, the slew step's repeaters and the
+records of clean run 5) the command passed in 683 s on a fresh clone with an
+empty HOME, at nice 5 beside one top route stage of 12 threads (11 passed;
+the top's function checks set the time, 639 s).
