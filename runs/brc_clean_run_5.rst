@@ -130,12 +130,24 @@ endpoints under 35 ps           6,247                414
 ==============================  ===================  ===================
 
 The trial ran the tree stage again with the margin at 35 ps on a copy of
-clean run 5's build folder (brc_top_route_16). d9d661a makes that margin the
-tree stage's setting. At about 40 endpoints a minute the route stage's
-repair then needs about ten minutes, where clean run 5's would have needed
-over two hours. The old note in the tree stage's settings, that 25 ps took
-the repair past its buffer limit, dates from before the hold buffers were
-freed for it.
+clean run 5's build folder (brc_top_route_16), and d9d661a made that margin
+the tree stage's setting. The route stage's repair then found 388
+endpoints, as the probe foretold, but it mended them far more slowly than
+clean run 5's: 10 endpoints in the first 17 minutes, first on lock-up latch
+inputs at the partitions' scan joins. A backtrace of the running process
+showed each hold buffer's parasitics update in an incremental global route
+(GlobalRouter::updateDirtyRoutes) inside FastRoute's overflow check
+(getOverflow2Dmaze), so the new buffers' nets met overflow there, although
+the stage's first global route had none. The margin went back to 15 ps in
+the next commit, and the trial was stopped. The old note in the tree
+stage's settings, that 25 ps took the repair past its buffer limit, dates
+from before the hold buffers were freed for it.
+
+So neither margin gives a top route stage that fits a session: 15 ps
+leaves about 5,800 endpoints at about 40 a minute, and 35 ps leaves 388 at
+under one a minute. Why the incremental routes overflow in the second case,
+and whether the repair on the global routes can be batched or made on
+another estimate, is open.
 
 Clean run 6
 -----------

@@ -11,13 +11,12 @@ export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/brc_top.flow.sdc
 
 # TIMING REPAIR
 # Setup is repaired to 20 ps over zero, because the way lost 15 ps from the
-# tree to extraction. Hold is repaired here to the global routes' margin
-# (TOP_GRT_HOLD_MARGIN), because the repair on the global routes mends one
-# endpoint at a time and routes its nets again each time: at 15 ps here it
-# found 5,794 endpoints there and mended about 2,300 an hour, while at 35 ps
-# here (9,414 hold buffers in 175 s, setup unchanged) a global route of the
-# tree database left 414 endpoints under 35 ps at FF.
-export HOLD_SLACK_MARGIN = 35
+# tree to extraction. Hold keeps 15 ps after the tree, and the larger margin
+# is kept for the global routes (TOP_GRT_HOLD_MARGIN). At 35 ps here the
+# repair placed 9,414 hold buffers in 175 s and left 388 endpoints for the
+# global routes, but there each buffer's incremental global route then ran
+# the router's overflow loop, and 10 endpoints took 17 minutes.
+export HOLD_SLACK_MARGIN = 15
 export TOP_SETUP_SLACK_MARGIN = 20
 
 # CLOCK SLEW

@@ -21,8 +21,8 @@ is 952 ps again (flow/period.mk), so `make signoff` builds the mission grade.
 **The partition of main is signed off** (SIGNOFF PASS as brc_way-952 in clean
 run 5 at 10a6b41, from an empty build folder). **The top of main is not
 signed off yet**: clean run 5's top was stopped in hold repair on its
-global routes, which would have outlasted the session, and d9d661a moves
-most of that repair to the tree stage (section "Main at 952 ps").
+global routes, which would have outlasted the session (section "Main at
+952 ps").
 **The 1.2 GHz grade is deferred.** Its partition closes, its top does not
 yet, and release 1.2 is not cut (section "The 1.2 GHz grade").
 signoff/pending lists what stays open.
@@ -63,10 +63,11 @@ empty folder) then left none over. The hold repair on the global routes, to
 global route of its nets, about 2,300 an hour, so the top's route stage
 alone would have taken over four hours (an estimate from its rate), and the
 run was stopped. After the tree, on placement parasitics, the same repair
-is fast, so d9d661a repairs hold there to the global routes' 35 ps: on a
-trial copy that left 414 endpoints under 35 ps on a global route of the
-tree database, against 6,247. No top database of main has been routed, and
-main's top is not signed off.
+is fast. A trial that repaired hold there to 35 ps left 388 endpoints for
+the global routes, but those took over a minute each, since each buffer's
+incremental global route met overflow, so the tree stage's margin stays at
+15 ps. No top database of main has been routed, and main's top is not
+signed off.
 
 ## The 1.2 GHz grade
 
@@ -302,10 +303,11 @@ global route database and on two bad copies of it, outside CI).
   - The hold repair on the top's global routes mends one endpoint an
     iteration, with a global route of its nets each time. At a margin of
     35 ps it found 5,794 endpoints and placed about 2,300 buffers an hour,
-    so a full run did not fit in one session. d9d661a repairs hold to 35 ps
-    after the tree instead (9,414 buffers in 175 s on a trial), which leaves
-    about 414 endpoints for the route stage. No full run has been made with
-    it.
+    so a full run did not fit in one session. Repairing hold to 35 ps
+    after the tree instead (9,414 buffers in 175 s on a trial) left 388
+    endpoints for the route stage, which it mended at under one a minute,
+    each buffer's incremental global route meeting overflow. A route stage
+    that fits a session is the first work for the next run.
   - On the global routes the clock slew step left the collect[1] gate's
     leaf at 82.9 ps at SS behind the largest driver. 90c4020 adds repeaters
     there, and clean run 6 left no leaf over. Neither run reached sign-off.
