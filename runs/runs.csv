@@ -75,3 +75,4 @@ brc_way_route_8,brc_way,10a6b41,final,15.0,0.0,10.1,0,0,3429.7,26495,"clean run 
 brc_way_signoff_21,brc_way,10a6b41,signoff,15.0,0.0,9.9,0,0,3429.7,26495,"SIGNOFF PASS as brc_way-952 (27 passed), clean run 5; port-register skew 17.8 ps, clock slew 34.8 ps at TT, IR 0.38%, power 42.15 mW at TT (leakage 0.81 mW); mutants 29/30 and 19/20; coverage 100/92.3%; rules 0/0/0, scan shift and scan exceptions pass"
 brc_top_route_14,brc_top,10a6b41,grt,30.2,0.0,14.8,,,,,"clean run 5's top at 952 ps; figures after the tree (4,439 hold buffers in 39 s); on the global routes two register leaves left over the slew limit (82.9 ps at SS on the collect[1] gate's leaf); hold repair to 35 ps found 5,794 endpoints and mended about 2,300 an hour, so the route stage outlasted the session; not finished"
 brc_top_route_15,brc_top,90c4020,grt,30.2,0.0,14.8,,,,,"clean run 6: 90c4020 on a copy of clean run 5's build folder, the top rebuilt from its floorplan and equal to clean run 5's through the tree; the slew step on the global routes added 4 repeaters and left no leaf over; hold repair as slow as clean run 5's; not finished"
+brc_top_route_16,brc_top,d9d661a,grt,30.2,0.0,34.4,,,,,"trial on a copy of clean run 5's build folder with the tree stage's hold margin at 35 ps: 9,414 hold buffers in 175 s after the tree, setup unchanged; on the global routes 6 clock repeaters, 0 leaves over; hold repair found 388 endpoints but mended 10 in its first 17 minutes, each buffer's incremental global route in FastRoute's overflow check; stopped; runs/brc_clean_run_5.rst"
