@@ -25,7 +25,8 @@ global routes, which would have outlasted the session (section "Main at
 952 ps").
 **The 1.2 GHz grade is deferred.** Its partition closes, its top does not
 yet, and release 1.2 is not cut (section "The 1.2 GHz grade").
-signoff/pending lists what stays open.
+signoff/pending lists the 832 ps top's open sign-off items, and Open items
+the rest.
 
 ## Main at 952 ps
 
@@ -50,7 +51,7 @@ partition results (brc_way_route_8, brc_way_signoff_21):
 | way mutants, coverage | 26 of 30, 14 of 20; 90% / 90% | 29 of 30, 19 of 20; 100 / 92.3% |
 | way whole sign-off | SIGNOFF PASS | PASS, 27 passed |
 | top | SIGNOFF PASS | not built to the end (below) |
-| CI time, clean clone, empty HOME | 20 min | 1,029 s at 154602d beside clean run 5 |
+| CI time, clean clone, empty HOME | 20 min | 683 s at 34d3a16 beside one top route stage |
 
 The top of clean run 5 reached its route stage. After its tree func setup
 read +30.2 ps at SS and hold +14.8 ps at FF. On the global routes two
