@@ -206,7 +206,7 @@ top's from 19:31 to 20:11 UTC beside the second invocation's partition
 checks. Their figures equal those of brc_way_signoff_16 and
 brc_top_signoff_12. The record item passed in both: every figure was in
 runs/signoff.csv and within its tolerance. The lock item is N/A in the clone,
-which has no ../shared/lock beside it; `signoff lock` in the working
+which has no locked limits folder beside it; `signoff lock` in the working
 repository gave LOCK PASS.
 
 Project checks
