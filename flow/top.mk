@@ -78,7 +78,7 @@ TOP_PLACE_INPUTS = build/brc_top/stamps/floorplan \
 TOP_GRT_INPUTS = build/brc_top/stamps/place flow/brc_top/spine_route.tcl
 TOP_CTS_INPUTS = build/brc_top/stamps/place constraints/brc_top.flow.sdc \
                  $(addprefix flow/brc_top/,cts.mk cts_pre.tcl cts_post.tcl cts_balance.tcl clock_slew.tcl clock_report.tcl)
-TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk route_pre.tcl route_post.tcl route_hold.tcl cts_balance.tcl \
+TOP_ROUTE_INPUTS = build/brc_top/stamps/cts $(addprefix flow/brc_top/,route.mk route_pre.tcl route_post.tcl route_hold.tcl grt_hold.tcl cts_balance.tcl \
                    clock_slew.tcl clock_report.tcl) flow/common/clock_stack_room.tcl flow/common/clock_trunks.py \
                    flow/common/clock_trunk_guides.tcl flow/common/clock_trunk_order.py
 TOP_ECO_INPUTS = build/brc_top/stamps/final flow/brc_top/eco.mk flow/common/eco_timing.tcl flow/common/eco_hold.tcl \

@@ -12,10 +12,8 @@ export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/brc_top.flow.sdc
 # TIMING REPAIR
 # Setup is repaired to 20 ps over zero, because the way lost 15 ps from the
 # tree to extraction. Hold keeps 15 ps after the tree, and the larger margin
-# is kept for the global routes (TOP_GRT_HOLD_MARGIN). At 35 ps here the
-# repair placed 9,414 hold buffers in 175 s and left 388 endpoints for the
-# global routes, but there each buffer's incremental global route then ran
-# the router's overflow loop, and 10 endpoints took 17 minutes.
+# is kept for the global routes (TOP_GRT_HOLD_MARGIN), where the route stage
+# repairs it on their parasitics (flow/brc_top/grt_hold.tcl).
 export HOLD_SLACK_MARGIN = 15
 export TOP_SETUP_SLACK_MARGIN = 20
 

@@ -14,10 +14,11 @@ estimate_parasitics -global_routing
 if {[llength $balance_pins]} {
   set_clock_uncertainty -hold [expr {$::env(TOP_HOLD_UNCERTAINTY) + $::env(TOP_BALANCE_HOLD_PS)}] $balance_pins
 }
+# The repair reads the global routes' parasitics back from SPEF
+# (flow/brc_top/grt_hold.tcl), and the incremental global route that ends
+# below routes the nets that it changed, in one pass.
 global_route -start_incremental
-if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
-  utl::warn FLW 986 "hold repair on the final global routes stopped: $message"
-}
+::grt_hold::repair "final global route" $::env(TOP_GRT_HOLD_MARGIN)
 if {[llength $balance_pins]} {
   unset_clock_uncertainty -hold $balance_pins
 }

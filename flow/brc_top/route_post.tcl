@@ -52,7 +52,7 @@ foreach vt {L SL} {
   }
 }
 unset_dont_use [get_lib_cells $hold_cells]
-set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
+source [file join [file dirname [info script]] grt_hold.tcl]
 
 # LEAVES THAT THE BALANCE STEP CHANGED
 # Their clock pins get a larger hold uncertainty while hold is repaired.
@@ -67,10 +67,10 @@ if {[llength $balance_pins]} {
   set_clock_uncertainty -hold [expr {$::env(TOP_HOLD_UNCERTAINTY) + $::env(TOP_BALANCE_HOLD_PS)}] $balance_pins
 }
 utl::info FLW 989 "hold uncertainty raised by $::env(TOP_BALANCE_HOLD_PS) ps on [llength $balance_pins] clock pins of changed leaves"
-if {[catch {repair_timing_helper -hold -max_buffer_percent 30} message]} {
-  # The buffers placed before the limit stay; the summary below shows the rest.
-  utl::warn FLW 986 "hold repair on the global routes stopped: $message"
-}
+# On the global routes' parasitics, read back from SPEF
+# (flow/brc_top/grt_hold.tcl). The legalisation and the global route below
+# route the hold buffers' nets.
+::grt_hold::repair "global route" $::env(TOP_GRT_HOLD_MARGIN)
 if {[llength $balance_pins]} {
   unset_clock_uncertainty -hold $balance_pins
 }
