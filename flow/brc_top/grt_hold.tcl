@@ -6,8 +6,9 @@
 # SPEF, one file a corner, and read back over the estimate from placement.
 # The repair then times every net that it has not touched on its global
 # route, and the nets that it changes on the placement estimate, which is
-# close for the short nets of hold buffers. The caller routes the changed
-# nets afterwards, in one pass, and reads hold again on the global routes.
+# close for the short nets of hold buffers. The caller legalises the new
+# buffers and routes the changed nets afterwards, in one pass, and reads
+# hold again on the global routes.
 #
 # ::grt_hold::repair stage margin_ps
 #   Repairs hold to margin_ps and returns. The parasitics are those of

@@ -75,6 +75,13 @@ if {[llength $balance_pins]} {
   unset_clock_uncertainty -hold $balance_pins
 }
 
+# The repair leaves its buffers where it put them, and the cells that the
+# balance and slew steps added may still overlap their neighbours. The
+# stack-room legalisation below holds every tree cell where it stands, so
+# an overlap between two tree cells would stay (DPL-0033 in clean run 7), and
+# all cells are legalised first.
+detailed_placement
+
 # The legalisation also keeps the tree cells' trunk pins clear of the straps.
 source $::env(CLOCK_STACK_ROOM_TCL)
 global_route -congestion_iterations 30 \
