@@ -75,6 +75,89 @@ if {[llength $balance_pins]} {
   unset_clock_uncertainty -hold $balance_pins
 }
 
+# DUMMY LOADS AGAINST THEIR OWN TRUNK NET
+# A dummy load of the tree (a cell whose output drives nothing) on a trunk
+# net, placed in the next row to another cell of that net and overlapping
+# it in x, gets its trunk stack beside that cell's. In clean run 7 such a
+# load, clkload617, sat on its driver's row above it, and the detailed
+# route stopped on it with DRT-1231 (no access point). Such a load is moved
+# along its row by its own width plus four sites, away from the other cell,
+# and the legalisation below puts it on a free site. It only adds
+# capacitance to the net, so the move changes that net's wire by about a
+# micron.
+proc ::top_dummy_load_moves {} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set input ""
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set drives 1
+      } elseif {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$drives || $input eq "" || [[$input getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    # A trunk net drives a cell that drives on: a buffer, an inverter or a
+    # gate. Register clock pins and the partitions' pins end the tree.
+    set net [$input getNet]
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst || ![$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"
+          || [[$other getMaster] isBlock]} {
+        continue
+      }
+      foreach out [$other getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set trunk 1
+        }
+      }
+    }
+    if {!$trunk} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$net getITerms] {
+      set other [$iterm getInst]
+      if {$other eq $inst} {
+        continue
+      }
+      set obox [$other getBBox]
+      set dy [expr {max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax])}]
+      if {$dy > 0 || [$obox xMin] >= [$box xMax] || [$box xMin] >= [$obox xMax]} {
+        continue
+      }
+      set shift [expr {[$box getDX] + 4 * $site_width}]
+      lassign [$inst getLocation] x y
+      if {[$box xMax] + $shift <= [$core xMax]} {
+        set x [expr {$x + $shift}]
+      } else {
+        set x [expr {$x - $shift}]
+      }
+      $inst setLocation $x $y
+      utl::info FLW 983 "dummy load [$inst getName] moved along its row, clear of [$other getName] on [$net getName]"
+      incr moved
+      break
+    }
+  }
+  utl::info FLW 984 "$moved dummy loads of trunk nets moved clear of their nets' cells"
+}
+::top_dummy_load_moves
+
 # The repair leaves its buffers where it put them, and the cells that the
 # balance and slew steps added may still overlap their neighbours. The
 # stack-room legalisation below holds every tree cell where it stands, so
