@@ -105,7 +105,8 @@ DROP_TEXT = re.compile(r"^\s*([0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?)\s*%")
 
 
 def level_drops(level, path):
-    """Drop of each supply net of one level from its signoff run, its ir status, or an error text."""
+    """Drop of each supply net of one level from its signoff run, its ir status and its
+    variant suffix ('' or '-PERIOD'); or None, None and an error text."""
     if path is None:
         return None, None, f"no signoff run of {level} given"
     if not os.path.exists(path):
@@ -120,8 +121,11 @@ def level_drops(level, path):
         return None, None, f"cannot read {report_file}: {error}"
     if not isinstance(run, dict) or not isinstance(run.get("checks"), dict):
         return None, None, f"{report_file} is no signoff report"
-    if run.get("name") != level:
-        return None, None, f"{report_file} is a run of {run.get('name')}, not {level}"
+    # A period variant of the level signs off as LEVEL-PERIOD (brc_way-952).
+    name = run.get("name")
+    if not isinstance(name, str) or not re.fullmatch(re.escape(level) + r"(-[0-9]+)?", name):
+        return None, None, f"{report_file} is a run of {name}, not {level}"
+    variant = name[len(level):]
     check = run["checks"].get("ir")
     if not isinstance(check, dict) or not isinstance(check.get("items"), list):
         return None, None, f"{report_file} has no ir check"
@@ -136,7 +140,7 @@ def level_drops(level, path):
         drops[name[len("drop/"):]] = float(match.group(1))
     if not drops:
         return None, None, f"{report_file} gives no supply net in its ir check"
-    return drops, check.get("status"), None
+    return drops, check.get("status"), variant
 
 
 def level_share(level):
@@ -149,13 +153,19 @@ def level_share(level):
 
 if args.ir_way or args.ir_top:
     levels = {}
+    variants = {}
     problems = []
     for level, path in (("brc_way", args.ir_way), ("brc_top", args.ir_top)):
         drops, status, problem = level_drops(level, path)
-        if problem:
+        if drops is None:
             problems.append(problem)
         else:
             levels[level] = (drops, status)
+            variants[level] = problem
+    # Both runs must be of one period: the plain levels, or the same variant.
+    if len(variants) == 2 and variants["brc_way"] != variants["brc_top"]:
+        problems.append(f"the runs are of different variants: brc_way{variants['brc_way']} "
+                        f"and brc_top{variants['brc_top']}")
     try:
         shares = {level: level_share(level) for level in ("brc_way", "brc_top")}
     except (OSError, KeyError, ValueError) as error:

@@ -75,6 +75,20 @@ check "a level over its own share fails though the sum is within 3%" \
 run ir_swapped --ir-way "$ir/top_good" --ir-top "$ir/way_good"
 check "reports of the wrong level fail" '[ $status -ne 0 ] && grep -q "^FAIL IR drop sum: .*is a run of brc_top" "$test_dir/ir_swapped.log"'
 
+# PERIOD VARIANTS: runs named LEVEL-PERIOD, one period for both levels
+ir_run "$ir/way_952" brc_way-952 pass 0.44786 0.49814
+ir_run "$ir/top_952" brc_top-952 pass 1.60 1.20
+ir_run "$ir/top_832" brc_top-832 pass 1.60 1.20
+run ir_variant --ir-way "$ir/way_952" --ir-top "$ir/top_952"
+check "runs of the 952 ps variants at both levels pass" \
+  '[ $status -eq 0 ] && grep -q "^PASS IR drop sum VDD: 0.45% (brc_way) + 1.60% (brc_top) = 2.05%" "$test_dir/ir_variant.log"'
+run ir_variant_mixed --ir-way "$ir/way_952" --ir-top "$ir/top_832"
+check "runs of two periods fail" \
+  '[ $status -ne 0 ] && grep -q "^FAIL IR drop sum: the runs are of different variants: brc_way-952 and brc_top-832" "$test_dir/ir_variant_mixed.log"'
+run ir_variant_swapped --ir-way "$ir/top_952" --ir-top "$ir/way_952"
+check "a variant of the wrong level fails" \
+  '[ $status -ne 0 ] && grep -q "^FAIL IR drop sum: .*is a run of brc_top-952, not brc_way" "$test_dir/ir_variant_swapped.log"'
+
 # SHARES THAT ADD UP TO MORE THAN THE LIMIT
 mkdir -p "$test_dir/limits_over" "$test_dir/limits_cut"
 sed 's/^ir_drop_pct = .*/ir_drop_pct = 1.5/' "$repo/signoff/brc_way.limits.toml" > "$test_dir/limits_over/brc_way.limits.toml"
