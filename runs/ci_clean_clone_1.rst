@@ -93,3 +93,10 @@ At 34d3a16 (the tree stage's hold margin, the slew step's repeaters and the
 records of clean run 5) the command passed in 683 s on a fresh clone with an
 empty HOME, at nice 5 beside one top route stage of 12 threads (11 passed;
 the top's function checks set the time, 639 s).
+
+At 3bc5c6c (the top route stage's hold repair on SPEF read back) the
+command passed in 1,442 s on a fresh clone with an empty HOME (11 passed).
+It was pinned to 4 of the 15 cores (`taskset -c 11-14`) at nice 19, beside
+clean run 7's partition build at 8 threads and two scratch OpenROAD runs.
+That is over the 20-minute aim. With 4 cores it does not measure the aim,
+and no unpinned run was made at this commit.

@@ -76,3 +76,9 @@ brc_way_signoff_21,brc_way,10a6b41,signoff,15.0,0.0,9.9,0,0,3429.7,26495,"SIGNOF
 brc_top_route_14,brc_top,10a6b41,grt,30.2,0.0,14.8,,,,,"clean run 5's top at 952 ps; figures after the tree (4,439 hold buffers in 39 s); on the global routes two register leaves left over the slew limit (82.9 ps at SS on the collect[1] gate's leaf); hold repair to 35 ps found 5,794 endpoints and mended about 2,300 an hour, so the route stage outlasted the session; not finished"
 brc_top_route_15,brc_top,90c4020,grt,30.2,0.0,14.8,,,,,"clean run 6: 90c4020 on a copy of clean run 5's build folder, the top rebuilt from its floorplan and equal to clean run 5's through the tree; the slew step on the global routes added 4 repeaters and left no leaf over; hold repair as slow as clean run 5's; not finished"
 brc_top_route_16,brc_top,d9d661a,grt,30.2,0.0,34.4,,,,,"trial on a copy of clean run 5's build folder with the tree stage's hold margin at 35 ps: 9,414 hold buffers in 175 s after the tree, setup unchanged; on the global routes 6 clock repeaters, 0 leaves over; hold repair found 388 endpoints but mended 10 in its first 17 minutes, each buffer's incremental global route in FastRoute's overflow check; stopped; runs/brc_clean_run_5.rst"
+brc_top_route_17,brc_top,90c4020,grt,,,33.7,0,,,,"trial on clean run 6's tree database with a scratch script: global route, balance and slew steps, then hold repair on the global routes' parasitics read back from SPEF (the method of 3bc5c6c), no repair_design; 6,004 endpoints under 35 ps read back against 5,897 on the global routes, 681 unannotated drivers in both (660 dummy loads, 21 unused inputs); 5,679 buffers in 147 s; hold at FF +33.7 ps after one incremental global route, 6 endpoints under 35 ps; runs/brc_clean_run_7.rst"
+brc_way_route_9,brc_way,3bc5c6c,final,15.0,0.0,10.1,0,0,3429.7,26495,"clean run 7 from an empty build folder; every figure equal to brc_way_route_8 (clean run 5); build 2,843 s; runs/brc_clean_run_7.rst"
+brc_way_signoff_22,brc_way,3bc5c6c,signoff,15.0,0.0,9.9,0,0,3429.7,26495,"SIGNOFF PASS as brc_way-952 (27 passed), clean run 7, figures equal to brc_way_signoff_21; rules 0/0/0, scan shift and scan exceptions pass"
+brc_top_route_18,brc_top,8face6c,grt,23.3,0.0,33.8,0,,,,"clean run 7's top, second invocation: end of the global route part +23.3 ps setup at SS, +33.8 ps hold at FF; hold rounds 5,562 buffers in 104 s and 105 in 7 s; 2 tree cells without a clear place, 1 pin without a trunk stack, 3 nets to the detailed router; detailed route stopped with DRT-1231 on the dummy load clkload617; the first invocation (3bc5c6c) had stopped with DPL-0033 after the first hold round"
+brc_top_route_19,brc_top,b67fd04,final,28.3,0.0,9.0,0,0,6699.8,,"clean run 7's top, third invocation: route stage 4,335 s (hold rounds 5,562 and 109 buffers, 29 dummy loads moved, end of the global route part +23.3 ps / +33.8 ps), detailed route 0 violations and 0 antenna in 32 min; extracted before the eco +28.3 ps setup at SS and +1.9 ps hold at FF, +9.0 ps after 4 Vt swaps; 3 slew violations left; runs/brc_clean_run_7.rst"
+brc_top_signoff_13,brc_top,b67fd04,signoff,32.5,0.0,9.0,0,0,6699.8,25637,"SIGNOFF FAIL brc_top-952 (26 passed; clocks and electrical fail): clock slew 61.4 ps at TT on one lock-up latch, data slew 503.7 ps at SS on wire25010/A and 2 more pins; port-register skew 27.0 ps, IR 1.30%, 359.5 mW; DRC, LVS, routing pass; clock trunk rule count 6 (make rules-count); runs/brc_clean_run_7.rst"

@@ -10,7 +10,9 @@ hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`), in
 two speed grades of one design: 1.05 GHz (952 ps), which main builds, and
 1.2 GHz (832 ps), which is deferred.
 
-![Routed way partition at 952 ps, with its six SRAMs along the far edge (brc_way_route_8, clean run 5)](runs/brc_way_route.png)
+![Routed top of main at 952 ps: the eight way partitions as blocks, the top's cells in the central channel, supply wiring left out (brc_top_route_19, clean run 7 at b67fd04)](runs/brc_top_route.png)
+
+![Routed way partition at 952 ps, with its six SRAMs along the far edge (brc_way_route_8, clean run 5; clean run 7 repeated it exactly)](runs/brc_way_route.png)
 
 **Release 1.1 (952 ps) is signed off** at 1a24113 (section Release 1.1).
 **Main at 952 ps** carries two RTL changes since release 1.1: the way merge
@@ -18,11 +20,12 @@ registers the lowest hitting way in cycle 8 (4885671), and the link resolver
 neither takes nor passes over a tag at a flush's edge and counts a link
 response only where `ft_rsp_ready` was high (a768fd0). Main's default period
 is 952 ps again (flow/period.mk), so `make signoff` builds the mission grade.
-**The partition of main is signed off** (SIGNOFF PASS as brc_way-952 in clean
-run 5 at 10a6b41, from an empty build folder). **The top of main is not
-signed off yet**: clean run 5's top was stopped in hold repair on its
-global routes, which would have outlasted the session (section "Main at
-952 ps").
+**The partition of main is signed off** (SIGNOFF PASS as brc_way-952 in
+clean runs 5 and 7). **The top of main is routed but not signed off**:
+clean run 7 (b67fd04) built it to GDS with 0 router violations, and its
+sign-off passes 26 groups, slack included (setup +32.5 ps, hold +9.0 ps).
+It fails on two groups, both on slew. The clock-trunk rule count is 6, not
+0 (section "Main at 952 ps", Open items).
 **The 1.2 GHz grade is deferred.** Its partition closes, its top does not
 yet, and release 1.2 is not cut (section "The 1.2 GHz grade").
 signoff/pending lists the 832 ps top's open sign-off items, and Open items
@@ -30,45 +33,71 @@ the rest.
 
 ## Main at 952 ps
 
-Clean run 5 is `make signoff` of 10a6b41 from an empty build folder, at the
-pinned thread counts (partition 8, top 12); runs/brc_clean_run_5.rst is its
-record. The RTL it builds is that of a768fd0, which is main's RTL. Its
-partition results (brc_way_route_8, brc_way_signoff_21):
+Clean run 7 is `make signoff` of main at the pinned thread counts
+(partition 8, top 12); runs/brc_clean_run_7.rst is its record. It started
+from an empty build folder at 3bc5c6c, which built and signed off the
+partition and built the top through its tree, and stopped in the top's
+route stage. Two mends of that stage followed, 8face6c and b67fd04, and
+`make signoff` ran again at each in the same folder. The stages whose
+inputs had not changed were kept by their content stamps, so the result
+is that of b67fd04, with the partition and the top through its tree built
+by the same command at 3bc5c6c from identical inputs. It is not a build of
+b67fd04 from an empty folder. The RTL it builds is that of a768fd0, which
+is main's RTL.
 
-| target | limit | measured |
+| target | limit | measured, clean run 7 |
 |---|---|---|
-| throughput, latency | 1 lookup per cycle, at most 12 cycles | 1.000, 10 |
-| way setup, placed (ideal clocks) | within 5% of 952 ps | +79.6 ps |
-| way setup / hold, routed | 0 / 0 | +15.0 ps / +9.9 ps, func and shift |
+| throughput, latency | 1 lookup per cycle, at most 12 cycles | 1.000, 10 (bench at both levels) |
+| way setup / hold, routed | 0 / 0 | +15.0 ps / +9.9 ps, func and shift (brc_way_signoff_22) |
+| top setup / hold, routed | 0 / 0 | +32.5 ps / +9.0 ps, func and shift (brc_top_signoff_13) |
 | way port-register skew | 47.6 ps | 17.8 ps |
+| top port-register skew | 47.6 ps | 27.0 ps at SS |
 | way clock slew | 60 ps at TT | 34.8 ps |
-| way SLVT share | at most 35% | 0.34% (89 cells) |
-| way utilisation | 58% | 56.1% |
-| static IR drop, way | 1% | 0.38% |
-| way rule counts (trunk, padding, M7) | 0, 0, 0 | 0, 0, 0 |
-| way scan shift, scan exceptions | pass | 8 of 8 chains, 3,029 stages; 4 of 4 |
-| way power at TT | none | 42.15 mW, leakage 0.81 mW |
-| way mutants, coverage | 26 of 30, 14 of 20; 90% / 90% | 29 of 30, 19 of 20; 100 / 92.3% |
-| way whole sign-off | SIGNOFF PASS | PASS, 27 passed |
-| top | SIGNOFF PASS | not built to the end (below) |
-| CI time, clean clone, empty HOME | 20 min | 683 s at 34d3a16 beside one top route stage |
+| top clock slew | 60 ps at TT | **61.4 ps**, 1 of 6,831 clock pins over: the lock-up latch `g_lockup[1].g_chain[3]` (fails) |
+| data slew, top | 320 ps | **503.7 ps**, 3 pins over at SS: `wire25010/A`, `wire25012/A`, `g_lockup[6].g_chain[1].u_lockup/u_cell/Q` (fails) |
+| static IR drop | way 1%, top 2% | way 0.38%; top 1.30% VDD, 1.28% VSS |
+| power at TT | none | way 42.15 mW; top 359.5 mW with each way at 42.15 mW |
+| router violations, antenna | 0 | 0, 0 at both levels |
+| DRC and LVS (sign-off) | pass | pass at both levels |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | way 0, 0, 0; top **6**, 0, 0 (fails) |
+| whole sign-off | SIGNOFF PASS | way PASS (27 passed); top **FAIL** (26 passed; clocks and electrical fail) |
+| CI time, clean clone, empty HOME | 20 min | 1,442 s at 3bc5c6c on 4 pinned cores at nice 19 beside the partition build |
+| scan shift, every chain | pass | way 8 of 8; top 9 of 9 (30,987 stages), timing held |
+| scan exceptions, four-state run | pass | pass |
+| flat timing | 0 | setup +15.0 ps at SS, hold +9.0 ps at FF, func and shift |
+| SLVT share | at most 35% | way 0.34%, top 0.64% |
+| static IR drop, both levels | 3% | VDD 1.68%, VSS 1.65%: the mended check run by hand on these databases; inside the run the check refused the variant reports' names (fixed since) |
+The sign-off figures are brc_way_signoff_22 and brc_top_signoff_13
+(runs/signoff.csv). The rule counts are from `make rules-count` in the
+same run.
 
-The top of clean run 5 reached its route stage. After its tree func setup
-read +30.2 ps at SS and hold +14.8 ps at FF. On the global routes two
-register leaves stayed over the 60 ps leaf limit at SS (82.9 ps on the
-collect[1] gate's leaf behind a BUFx16f), which in clean run 3 came out over
-the clock slew limit at TT; 90c4020 makes that step add repeaters, and clean
-run 6 (a copy of clean run 5's build folder at 90c4020, not a build from an
-empty folder) then left none over. The hold repair on the global routes, to
-35 ps, found 5,794 endpoints and mended one an iteration, each with a new
-global route of its nets, about 2,300 an hour, so the top's route stage
-alone would have taken over four hours (an estimate from its rate), and the
-run was stopped. After the tree, on placement parasitics, the same repair
-is fast. A trial that repaired hold there to 35 ps left 388 endpoints for
-the global routes, but those took over a minute each, since each buffer's
-incremental global route met overflow, so the tree stage's margin stays at
-15 ps. No top database of main has been routed, and main's top is not
-signed off.
+What fails at the top, and where it comes from (runs/brc_clean_run_7.rst):
+
+- **Data slew.** `wire25011` (at 537.7, 22.7 um) drives about 196 um
+  of wire to `wire25010` at the south edge (361.7, 3.0 um), and
+  `wire25013` does the same to `wire25012`. Both pairs are long-wire
+  buffers that repair_design placed on the global routes. The legalisation
+  after the hold repair moved cells up to 76.2 um, which the stack-room
+  legalisation of the first invocation also did. The third pin is a
+  lock-up latch's output at 323.9 ps.
+- **Clock slew.** `clknet_leaf_3_clk_regs` runs from its BUFx12 at x = 334 um
+  to the lock-up latch at x = 238 um. The slew step on the global routes
+  gives register leaves the TT limit at SS. Which leaves it counts as
+  register leaves was not checked for latch clock pins.
+- **Clock trunk rule: 6 segments.**
+  - 1 on `clock_balance_net_cts_7118367`, whose driver
+    `clock_balance_cts_7118369` got no clear place and no stack.
+  - 4 on `clknet_1_0_2_clk_regs` and 1 on
+    `u_merge/g_collect[7].collect_clk`. These are among the 3 nets that the
+    trunk route alone left in violation, which go to the detailed router.
+
+
+The top's route stage now repairs hold on the global routes' parasitics,
+read back from SPEF (flow/brc_top/grt_hold.tcl). OpenROAD's repair with
+the global-route estimate routed the changed nets again after every buffer:
+clean run 5 mended about 40 endpoints a minute, and the stage would have
+taken over four hours. In clean run 7 the first round placed 5,562 hold
+buffers in 102 s, and the whole route stage took 4,335 s.
 
 ## The 1.2 GHz grade
 
@@ -296,22 +325,25 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
-- **Main's top is not signed off at 952 ps.** Clean run 5 (10a6b41) signed
-  off the partition but did not finish the top within the session. The
-  layout and sign-off that the link resolver's mends call for are therefore
-  still to be run: one `make signoff` of main from an empty build folder.
-  Two things stand in its way (runs/brc_clean_run_5.rst):
-  - The hold repair on the top's global routes mends one endpoint an
-    iteration, with a global route of its nets each time. At a margin of
-    35 ps it found 5,794 endpoints and placed about 2,300 buffers an hour,
-    so a full run did not fit in one session. Repairing hold to 35 ps
-    after the tree instead (9,414 buffers in 175 s on a trial) left 388
-    endpoints for the route stage, which it mended at under one a minute,
-    each buffer's incremental global route meeting overflow. A route stage
-    that fits a session is the first work for the next run.
-  - On the global routes the clock slew step left the collect[1] gate's
-    leaf at 82.9 ps at SS behind the largest driver. 90c4020 adds repeaters
-    there, and clean run 6 left no leaf over. Neither run reached sign-off.
+- **Main's top is not signed off at 952 ps.** Clean run 7 (b67fd04) routed
+  it, and its sign-off fails on clock slew (61.4 ps at TT on one lock-up
+  latch) and data slew (3 pins, up to 503.7 ps at SS, on two long-wire
+  buffer pairs at the south edge and one lock-up latch output). Its
+  clock-trunk rule count is 6. Section "Main at 952 ps" gives the causes
+  found. None has an ECO or a flow mend yet. Each needs the route stage
+  again, or an ECO with a reroute on the routed database.
+- **Clean run 7 is not a build of one commit from an empty folder.** It
+  started from an empty folder at 3bc5c6c, and `make signoff` ran again in
+  the same folder at 8face6c and b67fd04. Stages with unchanged inputs were
+  kept by their content stamps (runs/brc_clean_run_7.rst).
+- The route stage's hold repair reads the global routes' parasitics back
+  from SPEF. The nets that it changes are timed on the placement estimate
+  until their one-pass routing. Hold at FF read +33.8 ps at the end of the
+  route stage and +1.9 ps extracted, before the eco's 4 Vt swaps, a loss
+  like release run 3's (33.4 ps).
+- Two tree cells (`clock_balance_cts_6118359`, `clock_balance_cts_7118369`)
+  found no place clear of the straps in the stack-room step, and one of
+  them no trunk stack.
 - **The 1.2 GHz grade is deferred and not closed.** The partition closes at 832 ps in a
   trial build of the flow (brc_way_route_7, SIGNOFF PASS as brc_way-832
   and brc_way-952). The top at 832 ps, built on that partition's views with
