@@ -18,7 +18,10 @@
 namespace eval ::clock_slew {
   variable allowed {BUFx4 BUFx8 BUFx12 BUFx16f}
 
-  # The limit at SS for one net: the leaf limit where a load is a register.
+  # The limit at SS for one net: the leaf limit where a load is a register
+  # or a latch. The lock-up latches at the partitions' scan joins are
+  # clocked as registers are, and sign-off holds their clock pins to the
+  # same 60 ps at TT.
   proc net_limit {net limit_ps} {
     if {![info exists ::env(TOP_CLOCK_LEAF_SLEW_PS)]} {
       return $limit_ps
@@ -26,7 +29,7 @@ namespace eval ::clock_slew {
     foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       set cell [get_cells -quiet -of_objects $load]
       if {$cell in {"" NULL}} continue
-      if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      if {[regexp {^(DFF|SDF|DLL|DHL)} [get_property $cell ref_name]]} {
         return [expr {min($limit_ps, $::env(TOP_CLOCK_LEAF_SLEW_PS))}]
       }
     }
