@@ -234,7 +234,32 @@ The data slew pins:
   invocation, without it, also moved cells 76.2 um. So these buffers were
   placed where no row is, and the legaliser took them far.
 
-Why the wire between them reads 196 um was not traced further. The clock
+The chains were traced afterwards on the final database:
+- `wire25010` feeds `wire17729` and `place16552`, and so
+  `output1008`, which drives the port `scan_out[7]` at (361.5, 0.0) um on
+  the south edge, in the gap between u_way5 and u_way6.
+- The chain starts at u_way7's `scan_out` pin on its west side (x =
+  545.5 um) and runs down the gap between u_way6 and u_way7.
+- `wire25012` is the same for `scan_out[6]`.
+
+So the wire must pass u_way6 (x 365.0 to 535.5 um, from y = 2.0 um) along
+the south edge. The long-wire buffers that repair_design put on that
+stretch lay inside u_way6, and the legaliser moved them into the gaps.
+The stretch is left with no repeater.
+
+Trial brc_top_route_20 (scratch copy of main at bea1190 with the latch
+mend of the clock slew step and a second repair_design after the
+legalisation, on clean run 7's tree database, 12 threads) ran the route
+stage's global route part only:
+- The second repair_design found 8 slew violations and 21 long wires,
+  and added 26 buffers.
+- At the end of the stage, 4 new buffers (`wire30846` to `wire30849`,
+  placed at x = 362.3 um in the same gap, each driven from the other gap)
+  read 405 to 423 ps at SS on the global routes.
+- So a second repair_design does not mend it. What does is a repeater
+  below u_way6, in the rows under it, or the south-edge scan_out ports
+  placed nearer their partitions. Neither was tried.
+- Func setup at SS read +23.5 ps and hold at FF +34.1 ps. The clock
 slew pin is the lock-up latch on `clknet_leaf_3_clk_regs`, whose BUFx12
 sits about 96 um away at x = 334 um.
 
@@ -277,7 +302,9 @@ nets go to the detailed router with the router's own pin access.
 What was not run
 ----------------
 
-- No ECO for the three failures was written or run.
+- No ECO for the three failures was written or run. The latch mend of
+  the clock slew step (ededb3a) was tried on the global routes only
+  (brc_top_route_20).
 - The route stage was not run again with a mend.
 - `make handoff` was not run on these databases.
 - No `--release` run was made.

@@ -73,17 +73,25 @@ same run.
 
 What fails at the top, and where it comes from (runs/brc_clean_run_7.rst):
 
-- **Data slew.** `wire25011` (at 537.7, 22.7 um) drives about 196 um
-  of wire to `wire25010` at the south edge (361.7, 3.0 um), and
-  `wire25013` does the same to `wire25012`. Both pairs are long-wire
-  buffers that repair_design placed on the global routes. The legalisation
-  after the hold repair moved cells up to 76.2 um, which the stack-room
-  legalisation of the first invocation also did. The third pin is a
-  lock-up latch's output at 323.9 ps.
+- **Data slew.** The chains from u_way7's `scan_out` pins to the ports
+  `scan_out[6]` and `scan_out[7]` on the south edge (x = 361.5 um) pass
+  u_way6 along the south edge. There, `wire25011` (at 537.7, 22.7 um)
+  drives about 196 um of wire to `wire25010` (361.7, 3.0 um), and
+  `wire25013` does the same to `wire25012`. The long-wire buffers that
+  repair_design put on that stretch lay inside u_way6, and the legaliser
+  moved them into the gaps beside it.
+  - A second repair_design after the legalisation left 4 new pins at 405
+    to 423 ps on the global routes (trial brc_top_route_20), so it is no
+    mend.
+  - A repeater in the rows under u_way6, or those ports placed nearer
+    their partitions, would be. Neither was tried.
+  - The third pin is a lock-up latch's output at 323.9 ps.
 - **Clock slew.** `clknet_leaf_3_clk_regs` runs from its BUFx12 at x = 334 um
-  to the lock-up latch at x = 238 um. The slew step on the global routes
-  gives register leaves the TT limit at SS. Which leaves it counts as
-  register leaves was not checked for latch clock pins.
+  to the lock-up latch at x = 238 um. The slew step gave the TT limit at SS
+  only to leaves with DFF or SDF loads, so this latch's leaf kept the
+  trunks' 75 ps. ededb3a counts latches too. On the global routes it then
+  sized up 4 drivers and added 6 repeaters (brc_top_route_20), but it has
+  not been routed or signed off.
 - **Clock trunk rule: 6 segments.**
   - 1 on `clock_balance_net_cts_7118367`, whose driver
     `clock_balance_cts_7118369` got no clear place and no stack.
