@@ -235,6 +235,7 @@ The data slew pins:
   placed where no row is, and the legaliser took them far.
 
 The chains were traced afterwards on the final database:
+
 - `wire25010` feeds `wire17729` and `place16552`, and so
   `output1008`, which drives the port `scan_out[7]` at (361.5, 0.0) um on
   the south edge, in the gap between u_way5 and u_way6.
@@ -251,6 +252,7 @@ Trial brc_top_route_20 (scratch copy of main at bea1190 with the latch
 mend of the clock slew step and a second repair_design after the
 legalisation, on clean run 7's tree database, 12 threads) ran the route
 stage's global route part only:
+
 - The second repair_design found 8 slew violations and 21 long wires,
   and added 26 buffers.
 - At the end of the stage, 4 new buffers (`wire30846` to `wire30849`,

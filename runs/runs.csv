@@ -82,4 +82,4 @@ brc_way_signoff_22,brc_way,3bc5c6c,signoff,15.0,0.0,9.9,0,0,3429.7,26495,"SIGNOF
 brc_top_route_18,brc_top,8face6c,grt,23.3,0.0,33.8,0,,,,"clean run 7's top, second invocation: end of the global route part +23.3 ps setup at SS, +33.8 ps hold at FF; hold rounds 5,562 buffers in 104 s and 105 in 7 s; 2 tree cells without a clear place, 1 pin without a trunk stack, 3 nets to the detailed router; detailed route stopped with DRT-1231 on the dummy load clkload617; the first invocation (3bc5c6c) had stopped with DPL-0033 after the first hold round"
 brc_top_route_19,brc_top,b67fd04,final,28.3,0.0,9.0,0,0,6699.8,,"clean run 7's top, third invocation: route stage 4,335 s (hold rounds 5,562 and 109 buffers, 29 dummy loads moved, end of the global route part +23.3 ps / +33.8 ps), detailed route 0 violations and 0 antenna in 32 min; extracted before the eco +28.3 ps setup at SS and +1.9 ps hold at FF, +9.0 ps after 4 Vt swaps; 3 slew violations left; runs/brc_clean_run_7.rst"
 brc_top_signoff_13,brc_top,b67fd04,signoff,32.5,0.0,9.0,0,0,6699.8,25637,"SIGNOFF FAIL brc_top-952 (26 passed; clocks and electrical fail): clock slew 61.4 ps at TT on one lock-up latch, data slew 503.7 ps at SS on wire25010/A and 2 more pins; port-register skew 27.0 ps, IR 1.30%, 359.5 mW; DRC, LVS, routing pass; clock trunk rule count 6 (make rules-count); runs/brc_clean_run_7.rst"
-brc_top_route_20,brc_top,ededb3a,grt,23.5,0.0,34.1,0,,,,"trial: the global route part of the route stage on clean run 7's tree database with latch clock pins held to the register leaves' slew limit (4 drivers sized up, 6 repeaters, 0 nets over) and a second repair_design after the legalisation (26 buffers); 4 new buffers on the scan_out[4..7] chains around u_way6 read 405 to 423 ps at SS on the global routes, so the second repair_design was not kept; no detailed route or sign-off; runs/brc_clean_run_7.rst"
+brc_top_route_20,brc_top,ededb3a,grt,23.5,0.0,34.1,0,,,,"trial: the global route part of the route stage on clean run 7's tree database with latch clock pins held to the register leaves' slew limit (4 drivers sized up, 6 repeaters, 0 nets over) and a second repair_design after the legalisation (26 buffers); 4 new buffers on four chains around u_way6 (scan_out[6] and [7] among them) read 405 to 423 ps at SS on the global routes, so the second repair_design was not kept; no detailed route or sign-off; runs/brc_clean_run_7.rst"
