@@ -258,11 +258,12 @@ stage's global route part only:
 - At the end of the stage, 4 new buffers (`wire30846` to `wire30849`,
   placed at x = 362.3 um in the same gap, each driven from the other gap)
   read 405 to 423 ps at SS on the global routes.
-- So a second repair_design does not mend it. What does is a repeater
-  below u_way6, in the rows under it, or the south-edge scan_out ports
-  placed nearer their partitions. Neither was tried.
-- Func setup at SS read +23.5 ps and hold at FF +34.1 ps. The clock
-slew pin is the lock-up latch on `clknet_leaf_3_clk_regs`, whose BUFx12
+- So a second repair_design does not mend it. A repeater in the rows
+  under u_way6, or the south-edge scan_out ports placed nearer their
+  partitions, would be. Neither was tried.
+- Func setup at SS read +23.5 ps and hold at FF +34.1 ps.
+
+The clock slew pin is the lock-up latch on `clknet_leaf_3_clk_regs`, whose BUFx12
 sits about 96 um away at x = 334 um.
 
 The project's checks in the same invocation:
