@@ -258,9 +258,14 @@ stage's global route part only:
 - At the end of the stage, 4 new buffers (`wire30846` to `wire30849`,
   placed at x = 362.3 um in the same gap, each driven from the other gap)
   read 405 to 423 ps at SS on the global routes.
-- So a second repair_design does not mend it. By reasoning, a repeater in
-  the rows under u_way6, or the south-edge scan_out ports placed nearer
-  their partitions, would mend it. Neither was tried.
+- So a second repair_design does not mend it.
+- The core has no rows under the partitions: its rows start at
+  y = 1.08 um and are cut around the partitions, which start at
+  y = 2.0 um. So no repeater fits on that stretch.
+- The pin plan puts every test pin on the south edge below the centre
+  gap. By reasoning, the mend is a path through the centre channel, where
+  repeaters fit, or those ports placed nearer their partitions. Neither
+  was tried.
 - Func setup at SS read +23.5 ps and hold at FF +34.1 ps.
 
 The clock slew pin is the lock-up latch on `clknet_leaf_3_clk_regs`, whose BUFx12

@@ -83,8 +83,14 @@ What fails at the top, and where it comes from (runs/brc_clean_run_7.rst):
   - A second repair_design after the legalisation left 4 new pins at 405
     to 423 ps on the global routes (trial brc_top_route_20), so it is no
     mend.
-  - By reasoning, a repeater in the rows under u_way6, or those ports
-    placed nearer their partitions, would mend it. Neither was tried.
+  - The core has no rows under the partitions: its rows start at
+    y = 1.08 um and are cut around the partitions, which start at
+    y = 2.0 um. So no repeater fits on that stretch.
+  - The pin plan (flow/brc_top/pins.tcl) puts every test pin, `scan_out`
+    included, on the south edge below the centre gap (x about 361 um).
+    By reasoning, the mend is a path through the centre channel, where
+    repeaters fit, or those ports placed nearer their partitions. Neither
+    was tried.
   - The third pin is a lock-up latch's output at 323.9 ps.
 - **Clock slew.** `clknet_leaf_3_clk_regs` runs from its BUFx12 at x = 334 um
   to the lock-up latch at x = 238 um. The slew step gave the TT limit at SS
