@@ -73,7 +73,7 @@ TOP_FLOORPLAN_INPUTS = build/brc_top/stamps/synth \
                        $(patsubst $(TOP_ROOT)/%,%,$(wildcard $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOP_ROOT)/flow/brc_top/scan_swap.tcl)) \
                        $(TOP_RULE_FILES)
 TOP_PLACE_INPUTS = build/brc_top/stamps/floorplan \
-                   $(addprefix flow/brc_top/,padding.tcl detail_place_pre.tcl scan_stitch.tcl place_report.tcl) \
+                   $(addprefix flow/brc_top/,padding.tcl detail_place_pre.tcl scan_stitch.tcl scan_turns.tcl geometry.tcl place_report.tcl) \
                    flow/common/vt_plan.tcl
 TOP_GRT_INPUTS = build/brc_top/stamps/place flow/brc_top/spine_route.tcl
 TOP_CTS_INPUTS = build/brc_top/stamps/place constraints/brc_top.flow.sdc \

@@ -181,6 +181,8 @@ foreach chain $chains {
   utl::info FLW 965 "scan_stitch: chain $index on $domain, [llength $order] flops"
 }
 
+source [file join [file dirname [info script]] scan_turns.tcl]
+
 # CHAIN LIST
 set stream [open $chain_file w]
 puts $stream "# Scan chains written by flow/brc_top/scan_stitch.tcl. Every stage inverts (SDFH has QN only)."

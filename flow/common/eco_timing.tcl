@@ -98,17 +98,11 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -sequence $::env(ECO_SETUP_SEQUENCE) -skip_last_gasp -verbose
 set lines [concat $lines [::eco_summary "after repair"]]
 
-unset_case_analysis [get_ports scan_en]
-set hold_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-set_case_analysis 0 [get_ports scan_en]
-if {$hold_after < $hold_floor} {
-  utl::error FLW 961 [format "hold at fast fell from %.1f to %.1f ps, which needs a routed ECO" \
-    $hold_floor $hold_after]
-}
-
-# CHANGES
-# Every change must keep the placement and the wires: the same connections,
-# and a master of the same size with the same pin shapes.
+# SLEW ON THE EXTRACTED WIRES
+# A pin over its slew limit gets the fastest Vt of the cell that drives it,
+# of the same size and pins. In clean run 7 a lockup latch's output read
+# 324 ps against 320 after extraction, where the global routes gave 230 ps.
+# A pin that this cannot mend is listed and left to sign-off.
 proc ::same_pins {old new} {
   if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
     return 0
@@ -128,6 +122,56 @@ proc ::same_pins {old new} {
   }
   return 1
 }
+proc ::slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    utl::error FLW 993 "read [llength $pins] slew violations from the report, where the count is [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+set slew_swaps 0
+foreach name [::slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    utl::error FLW 994 "slew violation on $name, which names no single pin"
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 995 "slew at $name: no single cell drives [get_full_name $net], left as it is"
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set old_master [[ord::get_db] findMaster [get_property $cell ref_name]]
+  set faster [regsub {_ASAP7_75t_[LR]$} [$old_master getName] {_ASAP7_75t_SL}]
+  set new_master [[ord::get_db] findMaster $faster]
+  if {$faster eq [$old_master getName] || $new_master eq "NULL" || ![::same_pins $old_master $new_master]} {
+    utl::warn FLW 996 "slew at $name: [get_full_name $cell] ([$old_master getName]) has no faster Vt, left as it is"
+    continue
+  }
+  replace_cell $cell $faster
+  incr slew_swaps
+  utl::info FLW 997 "slew at $name: [get_full_name $cell] [$old_master getName] -> $faster"
+}
+set lines [concat $lines [::eco_summary "after slew swaps ($slew_swaps)"]]
+
+unset_case_analysis [get_ports scan_en]
+set hold_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set_case_analysis 0 [get_ports scan_en]
+if {$hold_after < $hold_floor} {
+  utl::error FLW 961 [format "hold at fast fell from %.1f to %.1f ps, which needs a routed ECO" \
+    $hold_floor $hold_after]
+}
+
+# CHANGES
+# Every change must keep the placement and the wires: the same connections,
+# and a master of the same size with the same pin shapes.
 set db [ord::get_db]
 set swaps {}
 set changes {}
