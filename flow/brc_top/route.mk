@@ -43,6 +43,9 @@ export CLOCK_TRUNK_PORTS = clk pclk
 # step prints each such net, and the clock trunk rule counts its segments.
 export CLOCK_TRUNK_PARTIAL = 1
 export CLOCK_TRUNK_DROP_VIOLATING = 1
+# The stacks of the root nets keep their non-default rule's spacing where
+# they can (flow/common/clock_trunks.py).
+export CLOCK_TRUNK_RULE_SPACING = 1
 
 # FILL
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \

@@ -133,7 +133,10 @@ proc room_in_row {x0 x1 y} {
 set room_core [$room_block getCoreArea]
 
 # Moves in order of distance: up to 12 sites along the row, and up to three
-# rows up or down
+# rows up or down. A cell that finds no place there tries up to 36 sites and
+# six rows. In clean run 7 two delay cells of the balance step, among other
+# tree cells near a strap crossing, found no place in the near range, and one
+# of them got no stack.
 set room_moves {}
 foreach room_rows_off {0 1 -1 2 -2 3 -3} {
   for {set room_sites -12} {$room_sites <= 12} {incr room_sites} {
@@ -141,6 +144,15 @@ foreach room_rows_off {0 1 -1 2 -2 3 -3} {
   }
 }
 set room_moves [lsort -integer -index 0 $room_moves]
+set room_far_moves {}
+foreach room_rows_off {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+  for {set room_sites -36} {$room_sites <= 36} {incr room_sites} {
+    if {abs($room_sites) > 12 || abs($room_rows_off) > 3} {
+      lappend room_far_moves [list [expr {abs($room_sites) + 5 * abs($room_rows_off)}] $room_sites $room_rows_off]
+    }
+  }
+}
+set room_moves [concat $room_moves [lsort -integer -index 0 $room_far_moves]]
 
 set room_moved {}
 set room_failed 0

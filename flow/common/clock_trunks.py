@@ -22,6 +22,9 @@ parser.add_argument("--partial", action="store_true", default=os.environ.get("CL
 parser.add_argument("--drop-violating", action="store_true",
                     default=os.environ.get("CLOCK_TRUNK_DROP_VIOLATING") == "1",
                     help="leave nets that the trunk route alone leaves in violation to the detailed router")
+parser.add_argument("--rule-spacing", action="store_true",
+                    default=os.environ.get("CLOCK_TRUNK_RULE_SPACING") == "1",
+                    help="keep a non-default rule's spacing around its nets' stacks where possible")
 args = parser.parse_args()
 if not args.layers or not args.clock_ports:
     print("clock_trunks: trunk layers and clock ports are required", file=sys.stderr)
@@ -133,19 +136,20 @@ BUCKET = 2 * dbu
 obstacles = {}
 
 
-def add_obstacle(layer_name, shape, owner):
+def add_obstacle(layer_name, shape, owner, spacing=0):
     if layer_name not in MARGIN:
         return
-    margin = MARGIN[layer_name]
+    margin = max(MARGIN[layer_name], spacing)
     if layer_name in WIDE and min(shape[2] - shape[0], shape[3] - shape[1]) > WIDE[layer_name]:
-        margin = WIDE_SPACING
+        margin = max(margin, WIDE_SPACING)
     zone = grow(shape, margin)
     for bx in range(zone[0] // BUCKET, zone[2] // BUCKET + 1):
         for by in range(zone[1] // BUCKET, zone[3] // BUCKET + 1):
             obstacles.setdefault((layer_name, bx, by), []).append((zone, owner))
 
 
-def blocked(layer_name, shape, owners):
+def blocked(layer_name, shape, owners, extra=0):
+    shape = grow(shape, extra)
     for bx in range(shape[0] // BUCKET, shape[2] // BUCKET + 1):
         for by in range(shape[1] // BUCKET, shape[3] // BUCKET + 1):
             for zone, other_owner in obstacles.get((layer_name, bx, by), ()):
@@ -348,7 +352,36 @@ die = rect_of(block.getDieArea())
 EDGE = round(0.15 * dbu)
 
 
-def plan_stack(name, start, points, pin_box, owner):
+# A net with a non-default rule (the tree's root nets, at double spacing)
+# keeps that rule's spacing around its stacks where some stack allows it, and
+# the default spacing otherwise. In clean run 7 two such stacks, of
+# clknet_1_0_2_clk_regs and clknet_1_1_2_clk_regs on BUFx12 cells stacked in
+# two rows, kept only the default spacing, and the trunk route alone left a
+# violation between them.
+def rule_spacing(net_name):
+    net = block.findNet(net_name)
+    rule = net.getNonDefaultRule() if net is not None and args.rule_spacing else None
+    if rule is None:
+        return {}
+    spacing = {}
+    for layer in routing:
+        layer_rule = rule.getLayerRule(layer)
+        if layer_rule is not None and layer_rule.getSpacing() > MARGIN.get(layer.getName(), 0):
+            spacing[layer.getName()] = layer_rule.getSpacing()
+    return spacing
+
+
+def plan_stack(name, start, points, pin_box, owner, rules=True):
+    spacing = rule_spacing(owner) if rules else {}
+    stack = None
+    if spacing:
+        stack = plan_stack_spaced(name, start, points, pin_box, owner, spacing)
+    if stack is None:
+        stack = plan_stack_spaced(name, start, points, pin_box, owner, {})
+    return stack
+
+
+def plan_stack_spaced(name, start, points, pin_box, owner, spacing):
     zone = grow(pin_box, STUB)
     reasons = []
     failures[name] = reasons
@@ -372,7 +405,8 @@ def plan_stack(name, start, points, pin_box, owner):
                 continue
             # Stacks of one net keep their spacing from each other too
             owners = (owner, "stack:" + name)
-            hits = [blocked(layer_name, box, owners) for layer_name, box in shapes if layer_name != "M1"]
+            hits = [blocked(layer_name, box, owners, max(0, spacing.get(layer_name, 0) - MARGIN.get(layer_name, 0)))
+                    for layer_name, box in shapes if layer_name != "M1"]
             hits = [hit for hit in hits if hit is not None]
             if hits:
                 reasons.append(hits[0])
@@ -381,7 +415,7 @@ def plan_stack(name, start, points, pin_box, owner):
                 reasons.append("no free track above")
                 continue
             for layer_name, box in shapes:
-                add_obstacle(layer_name, box, "stack:" + name)
+                add_obstacle(layer_name, box, "stack:" + name, spacing.get(layer_name, 0))
             return {"wires": wires, "vias": vias, "landing": wires[-1]}
     return None
 
@@ -458,7 +492,7 @@ for net in trunks:
             continue
         pin_box = (min(b[0] for _, b in boxes), min(b[1] for _, b in boxes),
                    max(b[2] for _, b in boxes), max(b[3] for _, b in boxes))
-        ports.append(("port:" + bterm.getName(), start, points, pin_box, net.getName()))
+        ports.append(("port:" + bterm.getName(), start, points, pin_box, net.getName(), False))
 placed_ports = {}
 for attempt in range(len(ports)):
     saved = {key: list(value) for key, value in obstacles.items()}
@@ -471,7 +505,8 @@ for attempt in range(len(ports)):
     ports = left + [port for port in ports if placed_ports[port[0]] is not None]
 for name, stack in placed_ports.items():
     plan(name, stack)
-for net in trunks:
+# Cell pins of nets with a non-default rule go first, since they need the most room.
+for net in sorted(trunks, key=lambda net: not rule_spacing(net.getName())):
     for iterm in net.getITerms():
         if iterm.getInst().getMaster().isCore():
             plan(iterm.getName(), plan_stack(iterm.getName(), 0, cell_points(iterm), rect_of(iterm.getBBox()), net.getName()))
