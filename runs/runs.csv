@@ -83,3 +83,7 @@ brc_top_route_18,brc_top,8face6c,grt,23.3,0.0,33.8,0,,,,"clean run 7's top, seco
 brc_top_route_19,brc_top,b67fd04,final,28.3,0.0,9.0,0,0,6699.8,,"clean run 7's top, third invocation: route stage 4,335 s (hold rounds 5,562 and 109 buffers, 29 dummy loads moved, end of the global route part +23.3 ps / +33.8 ps), detailed route 0 violations and 0 antenna in 32 min; extracted before the eco +28.3 ps setup at SS and +1.9 ps hold at FF, +9.0 ps after 4 Vt swaps; 3 slew violations left; runs/brc_clean_run_7.rst"
 brc_top_signoff_13,brc_top,b67fd04,signoff,32.5,0.0,9.0,0,0,6699.8,25637,"SIGNOFF FAIL brc_top-952 (26 passed; clocks and electrical fail): clock slew 61.4 ps at TT on one lock-up latch, data slew 503.7 ps at SS on wire25010/A and 2 more pins; port-register skew 27.0 ps, IR 1.30%, 359.5 mW; DRC, LVS, routing pass; clock trunk rule count 6 (make rules-count); runs/brc_clean_run_7.rst"
 brc_top_route_20,brc_top,ededb3a,grt,23.5,0.0,34.1,0,,,,"trial: the global route part of the route stage on clean run 7's tree database with latch clock pins held to the register leaves' slew limit (4 drivers sized up, 6 repeaters, 0 nets over) and a second repair_design after the legalisation (26 buffers); 4 new buffers on four chains around u_way6 (scan_out[6] and [7] among them) read 405 to 423 ps at SS on the global routes, so the second repair_design was not kept; no detailed route or sign-off; runs/brc_clean_run_7.rst"
+brc_top_place_7,brc_top,f6021f7,place,,,,,,,,"trial: flow/brc_top/scan_turns.tcl on clean run 7's 3_3_place_gp.odb, then the stock resize and detailed placement: all eight u_way7 scan_out chains run along the spine to a FIRM BUFx4 above the centre channel and down it; a don't-touch turn had stopped repair_design with RSZ-3006, and a turn behind the placement's repeaters read scan_out[7] at -107.6 ps; runs/brc_top_closure_trials_2.rst"
+brc_top_eco_1,brc_top,f6021f7,eco,28.3,0.0,1.9,,,,,"trial: eco slew step on clean run 7's routed top; 3 drivers swapped to SLVT (the lock-up latch g_lockup[6].g_chain[1] and the two long-wire buffers), slew violations 3 to 2, setup and hold (before the hold swaps) unchanged; runs/brc_top_closure_trials_2.rst"
+brc_top_route_21,brc_top,f6021f7,grt,,,,,,,,"trial: stock trunk step alone on brc_top_route_20's global route database at 6 threads: 1 pin without a stack, 2 violations on 3 nets after the trunk route alone (830 s), as in clean run 7; runs/brc_top_closure_trials_2.rst"
+brc_top_route_22,brc_top,bded159,grt,,,,,,,,"trial: room step with the far moves, then the trunk step with the root nets' rule spacing, on the same database: 0 cells without room, 0 pins without a stack, 0 violations after the trunk route alone (680 s), 333 of 333 trunk nets kept; runs/brc_top_closure_trials_2.rst"
