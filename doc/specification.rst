@@ -465,6 +465,12 @@ centre channel. Each partition has about 475 signal pins along its 170 um spine
 edge. The entry's pins lie under the SRAM pair that stores their bits, and the
 clock, reset, scan and control pins in a window at the middle of the edge.
 
+The core has no rows under the partitions, so a wire between the spine and the
+south-edge pins must run in a channel, where its repeaters can stand. The
+chains from `u_way7`'s `scan_out` pins would otherwise cross `u_way6` on the
+straight line to their ports. Each of them turns at a fixed buffer in the
+spine's first rows above the centre channel, put there after global placement.
+
 Clocking and scan
 -----------------
 
@@ -634,13 +640,16 @@ them to the router as fixed wiring:
 
 - The legalisation after the repair on the global routes moves each tree cell whose
   trunk pins lie under an M5 strap by whole sites until some part of each pin is
-  0.1 um clear of it.
+  0.1 um clear of it. It looks within 12 sites and 3 rows first, then within 36
+  sites and 6 rows.
 - Every trunk pin gets a straight via stack to the lowest trunk layer. It starts
   with VIA12 on an M1 access point, and on each layer it runs only to the nearest
   free track of the layer above, so that all of it stays within 0.192 um of the pin
   and every wire is on its track. Port and block pins start on their own layer.
   Stacks keep 0.048 um from other shapes on M4 to M7, the kit's end-of-line
-  keep-out extension there.
+  keep-out extension there. At the top the stacks of nets with the tree's
+  non-default rule are planned first and keep its spacing (0.064 um on M6 and
+  M7) where some stack allows it.
 - The trunks alone are then routed on the trunk layers, with each stack top as a
   pin, and copied into the design as fixed wiring, the router's patches included.
   The signal nets are routed globally again with those wires as obstructions.
