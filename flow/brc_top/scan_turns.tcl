@@ -77,7 +77,9 @@ namespace eval ::top {
 
   # Repeaters that timing-driven placement put on these chains follow the old
   # path, so they are removed first and repair_design buffers the new one.
-  # The port's own buffer stays.
+  # The port's own buffer stays. They are removed in the database, since the
+  # resizer's remove_buffers stops here with EST-0104, the placement's
+  # parasitics being estimated already.
   proc chain_repeaters {pin} {
     set names {}
     set net [$pin getNet]
@@ -106,7 +108,21 @@ namespace eval ::top {
     set pin [$way7 findITerm "scan_out\[$k\]"]
     set repeaters [chain_repeaters $pin]
     if {[llength $repeaters]} {
-      remove_buffers {*}$repeaters
+      set net [[[$block findInst [lindex $repeaters end]] findITerm Y] getNet]
+      set dropped [list [$pin getNet]]
+      foreach name $repeaters {
+        set repeater [$block findInst $name]
+        set output [[$repeater findITerm Y] getNet]
+        if {$output ne $net} {
+          lappend dropped $output
+        }
+        odb::dbInst_destroy $repeater
+      }
+      $pin disconnect
+      foreach old_net $dropped {
+        odb::dbNet_destroy $old_net
+      }
+      $pin connect $net
     }
     set net [$pin getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] + [llength [$net getITerms]] < 2} {
