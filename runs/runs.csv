@@ -87,3 +87,8 @@ brc_top_place_7,brc_top,f6021f7,place,,,,,,,,"trial: flow/brc_top/scan_turns.tcl
 brc_top_eco_1,brc_top,f6021f7,eco,28.3,0.0,1.9,,,,,"trial: eco slew step on clean run 7's routed top; 3 drivers swapped to SLVT (the lock-up latch g_lockup[6].g_chain[1] and the two long-wire buffers), slew violations 3 to 2, setup and hold (before the hold swaps) unchanged; runs/brc_top_closure_trials_2.rst"
 brc_top_route_21,brc_top,f6021f7,grt,,,,,,,,"trial: stock trunk step alone on brc_top_route_20's global route database at 6 threads: 1 pin without a stack, 2 violations on 3 nets after the trunk route alone (830 s), as in clean run 7; runs/brc_top_closure_trials_2.rst"
 brc_top_route_22,brc_top,bded159,grt,,,,,,,,"trial: room step with the far moves, then the trunk step with the root nets' rule spacing, on the same database: 0 cells without room, 0 pins without a stack, 0 violations after the trunk route alone (680 s), 333 of 333 trunk nets kept; runs/brc_top_closure_trials_2.rst"
+brc_way_route_10,brc_way,a53d051,final,15.0,0.0,9.9,0,0,3429.7,26495,"clean run 8's partition from an empty folder: stage times as in runs/brc_clean_run_8.rst, eco slew step found 0 pins over, figures equal to clean runs 5 and 7"
+brc_way_signoff_23,brc_way,a53d051,signoff,15.0,0.0,9.9,0,0,3429.7,26495,"SIGNOFF PASS as brc_way-952 (27 passed), clean run 8; rules 0/0/0, scan shift, targets and scan exceptions pass"
+brc_top_place_8,brc_top,bded159,place,,,,,,,,"clean run 8's first attempt from an empty folder: the top's global placement stopped in the scan turn hook with EST-0104 (remove_buffers on estimated parasitics); stopped and removed; mended in a53d051; runs/brc_clean_run_8.rst"
+brc_top_route_23,brc_top,a53d051,final,32.4,0.0,9.4,0,0,6703.8,,"clean run 8's top: route stage 4,146 s, 0 cells without room, 0 pins without a stack, trunk route alone 0 violations (324 of 324 trunks kept), detailed route 0 violations; end of the global route part +16.1 / +20.2 ps; extracted +32.4 ps setup at SS and +7.0 ps hold at FF, +9.4 ps after 1 eco Vt swap; 0 slew violations; runs/brc_clean_run_8.rst"
+brc_top_signoff_14,brc_top,a53d051,signoff,33.0,0.0,9.4,0,0,6703.8,27197,"SIGNOFF PASS brc_top-952 (28 passed), clean run 8: clock slew 47.1 ps at TT, data slew 270 ps at SS, port-register skew 20.0 ps, IR 1.30%, 359.5 mW, DRC and LVS pass; rules 0/0/0; scan shift, targets, scan exceptions, flat timing (+15.0 / +9.4 ps) and four-state pass; 14 of 14 steps; runs/brc_clean_run_8.rst"

@@ -16,19 +16,19 @@ brc_top,timed_endpoints,26378
 brc_top,wire_length_um,990392
 brc_top-952,bench_latency_cycles,10
 brc_top-952,bench_lookups_per_cycle,1
-brc_top-952,cell_area_um2,6699.76
+brc_top-952,cell_area_um2,6703.81
 brc_top-952,core_area_um2,256801
 brc_top-952,die_area_um2,259200
 brc_top-952,excepted_endpoints,7197
 brc_top-952,exceptions,20
-brc_top-952,hold_slack_ns,0.009033
+brc_top-952,hold_slack_ns,0.009418
 brc_top-952,max_delays_ns,10.952
 brc_top-952,period_ns,0.952
-brc_top-952,power_mw,359.522
-brc_top-952,setup_slack_ns,0.032548
+brc_top-952,power_mw,359.526
+brc_top-952,setup_slack_ns,0.03298
 brc_top-952,synth_cells,27197
 brc_top-952,timed_endpoints,26402
-brc_top-952,wire_length_um,963759
+brc_top-952,wire_length_um,964042
 brc_way,bench_latency_cycles,10
 brc_way,bench_lookups_per_cycle,1
 brc_way,cell_area_um2,3440.31
