@@ -23,6 +23,8 @@ brc_way-832 and brc_way-952: brc_way_route_6 (brc_way_signoff_17 and 18) and
 brc_way_route_7, the partition flow of main (brc_way_signoff_19 and 20). No top
 has been signed off at 832 ps (runs/brc_832_census_1.rst, runs/brc_832_way_2.rst,
 runs/brc_832_top_1.rst). The grade is deferred, and main builds 952 ps again.
+Main at a53d051 is signed off at 952 ps by clean run 8, brc_way_signoff_23 and
+brc_top_signoff_14, both SIGNOFF PASS (runs/brc_clean_run_8.rst).
 
 First review
 ------------

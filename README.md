@@ -10,7 +10,7 @@ hardened way partitions (`brc_way`, six SRAMs each) and a top (`brc_top`), in
 two speed grades of one design: 1.05 GHz (952 ps), which main builds, and
 1.2 GHz (832 ps), which is deferred.
 
-![Routed top of main at 952 ps: the eight way partitions as blocks, the top's cells in the central channel, supply wiring left out (brc_top_route_19, clean run 7 at b67fd04)](runs/brc_top_route.png)
+![Routed top of main at 952 ps: the eight way partitions as blocks, the top's cells in the central channel, supply wiring left out (brc_top_route_23, clean run 8 at a53d051)](runs/brc_top_route.png)
 
 ![Routed way partition at 952 ps, with its six SRAMs along the far edge (brc_way_route_8, clean run 5; clean run 7 repeated it exactly)](runs/brc_way_route.png)
 
@@ -20,12 +20,11 @@ registers the lowest hitting way in cycle 8 (4885671), and the link resolver
 neither takes nor passes over a tag at a flush's edge and counts a link
 response only where `ft_rsp_ready` was high (a768fd0). Main's default period
 is 952 ps again (flow/period.mk), so `make signoff` builds the mission grade.
-**The partition of main is signed off** (SIGNOFF PASS as brc_way-952 in
-clean runs 5 and 7). **The top of main is routed but not signed off**:
-clean run 7 (b67fd04) built it to GDS with 0 router violations, and its
-sign-off passes 26 groups, slack included (setup +32.5 ps, hold +9.0 ps).
-It fails on two groups, both on slew. The clock-trunk rule count is 6, not
-0 (section "Main at 952 ps", Open items).
+**Main is signed off at 952 ps at both levels**: clean run 8, one `make
+signoff` of a53d051 from an empty build folder, gave SIGNOFF PASS as
+brc_way-952 and brc_top-952, the clock trunk, padding and M7 rule counts at
+0, 0, 0 at both levels, and 14 of 14 steps passed (section "Main at 952
+ps"). No release is cut from it yet.
 **The 1.2 GHz grade is deferred.** Its partition closes, its top does not
 yet, and release 1.2 is not cut (section "The 1.2 GHz grade").
 signoff/pending lists the 832 ps top's open sign-off items, and Open items
@@ -33,85 +32,66 @@ the rest.
 
 ## Main at 952 ps
 
-Clean run 7 is `make signoff` of main at the pinned thread counts
-(partition 8, top 12); runs/brc_clean_run_7.rst is its record. It started
-from an empty build folder at 3bc5c6c, which built and signed off the
-partition and built the top through its tree, and stopped in the top's
-route stage. Two mends of that stage followed, 8face6c and b67fd04, and
-`make signoff` ran again at each in the same folder. The stages whose
-inputs had not changed were kept by their content stamps, so the result
-is that of b67fd04, with the partition and the top through its tree built
-by the same command at 3bc5c6c from identical inputs. It is not a build of
-b67fd04 from an empty folder. The RTL it builds is that of a768fd0, which
-is main's RTL.
+Clean run 8 is `make signoff` of main at
+**a53d051420406d22b37f8d3d571cc408516b7e09** (a53d051 on main), at the pinned thread counts (partition 8,
+top 12), on a fresh clone with build/ linked to an empty folder. It ran
+once, in 3 h 4 min, and ended with `14 passed, 0 failed`. The RTL it builds
+is that of a768fd0, which is main's RTL. runs/brc_clean_run_8.rst is its
+record. The ECOs are stages of that build: the eco stage's Vt swaps for
+slew and hold on the routed database of each level. No ECO or metal-change
+script outside the flow exists, so none is kept apart.
 
-| target | limit | measured, clean run 7 |
+| target | limit | measured, clean run 8 |
 |---|---|---|
 | throughput, latency | 1 lookup per cycle, at most 12 cycles | 1.000, 10 (bench at both levels) |
-| way setup / hold, routed | 0 / 0 | +15.0 ps / +9.9 ps, func and shift (brc_way_signoff_22) |
-| top setup / hold, routed | 0 / 0 | +32.5 ps / +9.0 ps, func and shift (brc_top_signoff_13) |
-| way port-register skew | 47.6 ps | 17.8 ps |
-| top port-register skew | 47.6 ps | 27.0 ps at SS |
+| way setup / hold, routed | 0 / 0 | +15.0 ps / +9.9 ps, func and shift (brc_way_signoff_23) |
+| top setup / hold, routed | 0 / 0 | +33.0 ps / +9.4 ps, func and shift (brc_top_signoff_14) |
+| way port-register skew | 47.6 ps in func | 16.2 ps at SS |
+| top port-register skew | 47.6 ps in func | 20.0 ps at SS |
 | way clock slew | 60 ps at TT | 34.8 ps |
-| top clock slew | 60 ps at TT | **61.4 ps**, 1 of 6,831 clock pins over: the lock-up latch `g_lockup[1].g_chain[3]` (fails) |
-| data slew, top | 320 ps | **503.7 ps**, 3 pins over at SS: `wire25010/A`, `wire25012/A`, `g_lockup[6].g_chain[1].u_lockup/u_cell/Q` (fails) |
+| top clock slew | 60 ps at TT | 47.1 ps, 0 of 6,831 clock pins over |
+| data slew, top | 320 ps | 270 ps at SS, 0 pins over |
 | static IR drop | way 1%, top 2% | way 0.38%; top 1.30% VDD, 1.28% VSS |
+| static IR drop, both levels | 3% | VDD 1.68%, VSS 1.65% |
 | power at TT | none | way 42.15 mW; top 359.5 mW with each way at 42.15 mW |
 | router violations, antenna | 0 | 0, 0 at both levels |
 | DRC and LVS (sign-off) | pass | pass at both levels |
-| clock trunk, padding, M7 rule counts | 0, 0, 0 | way 0, 0, 0; top **6**, 0, 0 (fails) |
-| whole sign-off | SIGNOFF PASS | way PASS (27 passed); top **FAIL** (26 passed; clocks and electrical fail) |
-| CI time, clean clone, empty HOME | 20 min | 1,442 s at 3bc5c6c on 4 pinned cores at nice 19 beside the partition build |
+| clock trunk, padding, M7 rule counts | 0, 0, 0 | 0, 0, 0 at both levels |
+| whole sign-off | SIGNOFF PASS | PASS at both levels (27 passed in the partition, 28 at the top) |
 | scan shift, every chain | pass | way 8 of 8; top 9 of 9 (30,987 stages), timing held |
 | scan exceptions, four-state run | pass | pass |
-| flat timing | 0 | setup +15.0 ps at SS, hold +9.0 ps at FF, func and shift |
+| flat timing | 0 | setup +15.0 ps at SS, hold +9.4 ps at FF, func and shift |
 | SLVT share | at most 35% | way 0.34%, top 0.64% |
-| static IR drop, both levels | 3% | VDD 1.68%, VSS 1.65%: the mended check run by hand on these databases; inside the run the check refused the variant reports' names (fixed since) |
-The sign-off figures are brc_way_signoff_22 and brc_top_signoff_13
-(runs/signoff.csv). The rule counts are from `make rules-count` in the
+| CI time, clean clone, empty HOME | 20 min | 497 s for the CI run at 6cf7c39; 1,360 s at 83ce7c9 on 4 pinned cores at nice 19 beside the partition build, which does not measure the aim |
+
+The sign-off figures are brc_way_signoff_23 and brc_top_signoff_14
+(runs/signoff.csv). The rule counts, scan shift, targets, scan exception
+check, flat timing and four-state run are the project's own checks in the
 same run.
 
-What fails at the top, and where it comes from (runs/brc_clean_run_7.rst):
+Clean run 7's top had failed sign-off on clock and data slew, and its
+clock trunk rule count was 6 (runs/brc_clean_run_7.rst). Each cause was
+tried on its databases (runs/brc_top_closure_trials_2.rst) and mended in
+the flow:
 
-- **Data slew.** The chains from u_way7's `scan_out` pins to the ports
-  `scan_out[6]` and `scan_out[7]` on the south edge (x = 361.5 um) pass
-  u_way6 along the south edge. There, `wire25011` (at 537.7, 22.7 um)
-  drives about 196 um of wire to `wire25010` (361.7, 3.0 um), and
-  `wire25013` does the same to `wire25012`. The long-wire buffers that
-  repair_design put on that stretch lay inside u_way6, and the legaliser
-  moved them into the gaps beside it.
-  - A second repair_design after the legalisation left 4 new pins at 405
-    to 423 ps on the global routes (trial brc_top_route_20), so it is no
-    mend.
-  - The core has no rows under the partitions: its rows start at
-    y = 1.08 um and are cut around the partitions, which start at
-    y = 2.0 um. So no repeater fits on that stretch.
-  - The pin plan (flow/brc_top/pins.tcl) puts every test pin, `scan_out`
-    included, on the south edge below the centre gap (x about 361 um).
-    By reasoning, the mend is a path through the centre channel, where
-    repeaters fit, or those ports placed nearer their partitions. Neither
-    was tried.
-  - The third pin is a lock-up latch's output at 323.9 ps.
-- **Clock slew.** `clknet_leaf_3_clk_regs` runs from its BUFx12 at x = 334 um
-  to the lock-up latch at x = 238 um. The slew step gave the TT limit at SS
-  only to leaves with DFF or SDF loads, so this latch's leaf kept the
-  trunks' 75 ps. ededb3a counts latches too. On the global routes it then
-  sized up 4 drivers and added 6 repeaters (brc_top_route_20), but it has
-  not been routed or signed off.
-- **Clock trunk rule: 6 segments.**
-  - 1 on `clock_balance_net_cts_7118367`, whose driver
-    `clock_balance_cts_7118369` got no clear place and no stack.
-  - 4 on `clknet_1_0_2_clk_regs` and 1 on
-    `u_merge/g_collect[7].collect_clk`. These are among the 3 nets that the
-    trunk route alone left in violation, which go to the detailed router.
+- The chains from u_way7's `scan_out` pins to the `scan_out` ports passed
+  u_way6 along the south edge, where the core has no rows, so about 196 um
+  of wire had no repeater (503.7 ps). They now turn at a fixed buffer above
+  the centre channel (flow/brc_top/scan_turns.tcl) and run along the spine
+  and down the channel.
+- The eco stage swaps the driver of a pin over its slew limit to its SLVT
+  flavour. A lock-up latch's output had read 324 ps after extraction and
+  230 ps on the global routes. In clean run 8 the eco found no pin over.
+- Latch clock pins get the register leaves' 60 ps slew limit in the tree's
+  slew step (ededb3a).
+- The trunk stacks of the root nets keep their non-default spacing, and the
+  room step searches up to 36 sites and 6 rows for a tree cell beside the
+  straps (bded159). Clean run 8's trunk route alone ended with 0 violations,
+  and every trunk pin got a stack.
 
-
-The top's route stage now repairs hold on the global routes' parasitics,
-read back from SPEF (flow/brc_top/grt_hold.tcl). OpenROAD's repair with
-the global-route estimate routed the changed nets again after every buffer:
-clean run 5 mended about 40 endpoints a minute, and the stage would have
-taken over four hours. In clean run 7 the first round placed 5,562 hold
-buffers in 102 s, and the whole route stage took 4,335 s.
+The top's route stage repairs hold on the global routes' parasitics, read
+back from SPEF (flow/brc_top/grt_hold.tcl). Its whole route stage took
+4,146 s in clean run 8.
 
 ## The 1.2 GHz grade
 
@@ -339,25 +319,26 @@ global route database and on two bad copies of it, outside CI).
 
 ## Open items
 
-- **Main's top is not signed off at 952 ps.** Clean run 7 (b67fd04) routed
-  it, and its sign-off fails on clock slew (61.4 ps at TT on one lock-up
-  latch) and data slew (3 pins, up to 503.7 ps at SS, on two long-wire
-  buffer pairs at the south edge and one lock-up latch output). Its
-  clock-trunk rule count is 6. Section "Main at 952 ps" gives the causes
-  found. None has an ECO or a flow mend yet. Each needs the route stage
-  again, or an ECO with a reroute on the routed database.
-- **Clean run 7 is not a build of one commit from an empty folder.** It
-  started from an empty folder at 3bc5c6c, and `make signoff` ran again in
-  the same folder at 8face6c and b67fd04. Stages with unchanged inputs were
-  kept by their content stamps (runs/brc_clean_run_7.rst).
-- The route stage's hold repair reads the global routes' parasitics back
-  from SPEF. The nets that it changes are timed on the placement estimate
-  until their one-pass routing. Hold at FF read +33.8 ps at the end of the
-  route stage and +1.9 ps extracted, before the eco's 4 Vt swaps, a loss
-  like release run 3's (33.4 ps).
-- Two tree cells (`clock_balance_cts_6118359`, `clock_balance_cts_7118369`)
-  found no place clear of the straps in the stack-room step, and one of
-  them no trunk stack.
+- **No release is cut from clean run 8.** `signoff run --release` and
+  `make handoff` with its read-back were not run on its databases, so
+  release 1.1 (1a24113) remains the latest release, and its RTL differs
+  from main's (section Release 1.1).
+- Hold at FF is lost between the route stage's global routes and
+  extraction: +20.2 ps to +7.0 ps in clean run 8 (+33.8 to +1.9 ps in clean
+  run 7), mended by the eco's slower-Vt swaps (1 cell in clean run 8, 4 in
+  clean run 7). The route stage's hold repair reads the global routes'
+  parasitics back from SPEF, and the nets that it changes are timed on the
+  placement estimate until their one-pass routing.
+- The global routes' slew estimate can read well under extraction on long
+  nets from weak drivers: a lock-up latch's output read 230 ps there and
+  324 ps extracted in clean run 7, beyond the repair's 35% margin. The eco
+  swaps such a driver to SLVT, which does not help a wire that is simply
+  too long.
+- The trunk mends of bded159 were tried on clean run 7's placement and ran
+  in clean run 8; on those two placements every trunk pin got a stack and
+  the trunks alone routed clean. On another placement a pin without a stack,
+  or a trunk-route violation, still goes to the detailed router and counts
+  against the clock trunk rule.
 - **The 1.2 GHz grade is deferred and not closed.** The partition closes at 832 ps in a
   trial build of the flow (brc_way_route_7, SIGNOFF PASS as brc_way-832
   and brc_way-952). The top at 832 ps, built on that partition's views with
