@@ -62,7 +62,7 @@ script outside the flow exists, so none is kept apart.
 | scan exceptions, four-state run | pass | pass |
 | flat timing | 0 | setup +15.0 ps at SS, hold +9.4 ps at FF, func and shift |
 | SLVT share | at most 35% | way 0.34%, top 0.64% |
-| CI time, clean clone, empty HOME | 20 min | 497 s for the CI run at 6cf7c39; 1,360 s at 83ce7c9 on 4 pinned cores at nice 19 beside the partition build, which does not measure the aim |
+| CI time, clean clone, empty HOME | 20 min | 476 s at e369ea5 on the idle machine, 11 of 11 steps |
 
 The sign-off figures are brc_way_signoff_23 and brc_top_signoff_14
 (runs/signoff.csv). The rule counts, scan shift, targets, scan exception
